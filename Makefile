@@ -4,7 +4,7 @@ SHELL := /bin/bash
 
 TOP := rosario_ami
 THREADS ?= 8
-ROUTE_ITERATIONS ?= 6
+ROUTE_ITERATIONS ?= 12
 COALESCE_ENTRIES ?= 16
 FLOW_BUILD ?= build/flow
 SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -18,10 +18,11 @@ export NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 
 OPENROAD := openroad -no_init -no_splash -exit
 STAMPS := $(FLOW_BUILD)/stamps
+ECO_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/eco_plan_$(mode)_$(corner).txt))
 LOGS := $(FLOW_BUILD)/logs
 COMMON := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: all synth floorplan pdn place cts route final gds image views model bench early \
+.PHONY: all synth floorplan pdn place cts route eco final gds image views model bench early \
   check-floorplan check-scripts ci-flow ci ci-function signoff clean FORCE
 
 all: final
@@ -52,7 +53,13 @@ $(STAMPS)/cts_repair: $(FLOW_BUILD)/5_2_sram_clock.odb FORCE
 	$(call stamp,$< flow/cts_repair.tcl $(COMMON) $(SHIFT_SDC))
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl $(COMMON) $(SHIFT_SDC),$(ROUTE_ITERATIONS))
-$(STAMPS)/final: $(FLOW_BUILD)/6_route.odb FORCE
+$(STAMPS)/extract: $(FLOW_BUILD)/6_route.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON))
+$(STAMPS)/eco_plan: $(FLOW_BUILD)/6_route.spef FORCE
+	$(call stamp,$< flow/eco_plan.tcl $(COMMON) $(SHIFT_SDC))
+$(STAMPS)/eco: $(ECO_PLANS) FORCE
+	$(call stamp,$(ECO_PLANS) flow/eco.tcl $(COMMON),$(ROUTE_ITERATIONS))
+$(STAMPS)/final: $(FLOW_BUILD)/6_eco.odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(COMMON))
 $(STAMPS)/image: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call stamp,$< flow/layout_image.py)
@@ -89,6 +96,24 @@ $(FLOW_BUILD)/5_cts.odb: $(STAMPS)/cts_repair
 $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route
 	ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/route.tcl 2>&1 | tee $(LOGS)/6_route.log
 
+$(FLOW_BUILD)/6_route.spef: $(STAMPS)/extract
+	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract.log
+
+# hold plans, one session for each mode and corner
+$(ECO_PLANS) &: $(STAMPS)/eco_plan
+	pids=; \
+	for mode in func shift; do \
+	  for corner in SS TT FF; do \
+	    ECO_MODE=$$mode FLOW_CORNERS=$$corner THREADS=2 $(OPENROAD) flow/eco_plan.tcl \
+	      >$(LOGS)/6_eco_plan_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	  done; \
+	done; \
+	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
+	grep -h "^ECO plan" $(LOGS)/6_eco_plan_*.log; exit $$status
+
+$(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco
+	FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+
 $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.def $(FLOW_BUILD)/$(TOP).gds &: $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log
 
@@ -106,6 +131,7 @@ pdn: $(FLOW_BUILD)/3_pdn.odb
 place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
+eco: $(FLOW_BUILD)/6_eco.odb
 final: $(FLOW_BUILD)/7_final.odb
 gds: $(FLOW_BUILD)/$(TOP).gds
 image: $(FLOW_BUILD)/4_place.png

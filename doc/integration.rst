@@ -2,7 +2,7 @@
 Rosario-AMI integration notes
 ===============================
 
-Rosario-AMI is delivered as one hard block, 432.0 x 86.4 um, placed as a strip between a processor cluster and the
+Rosario-AMI is delivered as one hard block, 469.8 x 93.96 um, placed as a strip between a processor cluster and the
 router crossbar. The chip carries four of them. Its cluster ports face south, its router ports face north, and APB
 and test enter from the west. The port behaviour is given in the interface specification, and the design in the
 specification.

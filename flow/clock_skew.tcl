@@ -24,8 +24,6 @@ switch $corners {
     error "the clock skew stage needs FLOW_CORNERS=SS or FF, not $corners"
   }
 }
-set skew_buffer BUFx4_ASAP7_75t_L
-
 set_cmd_units -time ps -capacitance fF
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -75,6 +73,13 @@ for {set round 1} {$round <= 4} {incr round} {
       set stages [expr {max(1, round($deficit / $stage_guess))}]
       if {$round > 1} {
         set stages 1
+      }
+      # A skew buffer takes the master of the leaf driver, so that the leaf keeps its drive:
+      # BUFx4 here left 500 clock pins over 60 ps of slew at TT in run route-1.
+      set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
+      set skew_buffer [get_property [get_cells -of_objects $driver] ref_name]
+      if {![string match BUF* $skew_buffer]} {
+        set skew_buffer BUFx12f_ASAP7_75t_L
       }
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -buffer_cell $skew_buffer -net [get_nets $name] -buffer_name skew_buffer_${corners}_$inserted \

@@ -6,11 +6,11 @@ read_stage 5_2_sram_clock
 # The clock nets were repaired with the tree, and the skew stage came after: no clock net
 # changes here.
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 10
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # The platform bars the delay cells with its *xp* pattern: hold repair may use them.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 10 -max_buffer_percent 40
-repair_hold_at_pins 10 10 -placement
+repair_hold_at_pins 10 10 -placement hold_pin
 set_dont_use_cells
 join_fence_groups
 detailed_placement

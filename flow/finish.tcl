@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-read_stage 6_route
+read_stage 6_eco
 
 # fill
 set fill {}

@@ -6,8 +6,8 @@ link_design $top
 read_constraints
 
 # outline
-set die_width 432.0
-set die_height 86.4
+set die_width 469.8
+set die_height 93.96
 set core_margin 1.08
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -90,7 +90,7 @@ set names {}
 for {set bank 0} {$bank < 4} {incr bank} {
   lappend names u_transmit.u_credit_stage.g_bank\[$bank\].u_ram.u_macro
 }
-place_pairs $names 119.0 N
+place_pairs $names 139.0 N
 
 # staging queues, north, one pair for each virtual channel
 set names {}
@@ -98,11 +98,11 @@ for {set vc 0} {$vc < 2} {incr vc} {
   lappend names u_transmit.u_staging_queue.g_vc\[$vc\].u_ram_low.u_macro
   lappend names u_transmit.u_staging_queue.g_vc\[$vc\].u_ram_high.u_macro
 }
-place_pairs $names 185.0 N
+place_pairs $names 205.0 N
 
 # handler table, north, pins east toward its channel, beside the network island
-set island_start 250.0
-set island_end 300.0
+set island_start 270.0
+set island_end 320.0
 place_flush [dict get $macros u_receive.u_handler_table.u_macro] $island_end N MY
 
 # receive buffer, full height, flush with the east core edge
@@ -223,7 +223,7 @@ proc place_span {names edge low high} {
 # cluster side, south
 place_span [ports store_*] S 22.0 $slot_end
 place_span {clk_core rst_core_n} S [expr {$die_width / 2 - 1}] [expr {$die_width / 2 + 1}]
-place_span [ports load_*] S $island_end 333.0
+place_span [ports load_*] S $island_end 353.0
 
 # router side, north, over the network island: transmit ports west of the clock, receive ports east
 set island_middle [expr {($island_start + $island_end) / 2}]

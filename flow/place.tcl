@@ -26,12 +26,13 @@ foreach {mux pin} {u_clock_mux_core clk_core u_clock_mux_net clk_net u_clock_mux
   }
 }
 
-# Case analysis holds scan_en at 0, and repair leaves a constant net alone: its scan enable
-# tree is built with the case lifted.
+# Case analysis holds scan_en and test_mode at 0, and repair leaves a constant net alone:
+# their buffer trees are built with the case lifted.
 estimate_parasitics -placement
-unset_case_analysis [get_ports scan_en]
+unset_case_analysis [get_ports {scan_en test_mode}]
+buffer_ports -buffer_cell BUFx2_ASAP7_75t_L
 repair_design
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 join_fence_groups
 detailed_placement
 optimize_mirroring
@@ -49,8 +50,8 @@ report_design_area
 report_cell_usage -file [report_file 4_place_cells.rpt]
 
 # density of the network island
-set island_xl [expr {round(250.0 * $dbu)}]
-set island_xh [expr {round(300.0 * $dbu)}]
+set island_xl [expr {round(270.0 * $dbu)}]
+set island_xh [expr {round(320.0 * $dbu)}]
 set core [$block getCoreArea]
 set island_area [expr {double($island_xh - $island_xl) * [$core dy] / $dbu / $dbu}]
 set island_cells 0.0
@@ -73,7 +74,7 @@ foreach inst [$block getInsts] {
   }
 }
 set island [open [report_file 4_place_island.rpt] w]
-puts $island [format "network island x 250 to 300: cell area %.1f um2 of %.1f um2, density %.1f%%" \
+puts $island [format "network island x 270 to 320: cell area %.1f um2 of %.1f um2, density %.1f%%" \
   $island_cells $island_area [expr {100.0 * $island_cells / $island_area}]]
 puts $island "network_interface flops inside the island: $network_flops_inside of $network_flops"
 

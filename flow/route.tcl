@@ -25,11 +25,12 @@ if {[check_antennas] > 0} {
 # each repair move ran the congestion rounds again every time and did not finish one
 # iteration in 15 minutes.
 estimate_parasitics -global_routing
-repair_timing -setup -setup_margin 5
+# buffer removal took the port buffers off 90 ports in the first pass
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # The platform bars the delay cells with its *xp* pattern: hold repair may use them.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5
-repair_hold_at_pins 5 10 -global_routing
+repair_hold_at_pins 5 10 -global_routing hold_route
 set_dont_use_cells
 join_fence_groups
 detailed_placement

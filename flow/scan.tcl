@@ -5,7 +5,7 @@ proc plain_name {object} {
 }
 
 proc port_net {name} {
-  set bterm [[ord::get_db_block] findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [[ord::get_db_block] findBTerm $name]
   if {$bterm eq "NULL"} {
     error "no port $name"
   }
@@ -165,7 +165,7 @@ proc order_chains {flops count band} {
 
 proc place_beside_port {inst name} {
   set block [ord::get_db_block]
-  set bterm [$block findBTerm [string map {[ \\[ ] \\]} $name]]
+  set bterm [$block findBTerm $name]
   set box [[lindex [$bterm getBPins] 0] getBBox]
   $inst setLocation [expr {[$box xMax] + 2 * [$block getDbUnitsPerMicron]}] [$box yMin]
   $inst setPlacementStatus PLACED
@@ -217,7 +217,7 @@ proc stitch_scan_chains {chain_count map_file} {
       }
 
       # scan_out[i] comes from synthesis tied low through a port buffer: both give way to the gate
-      set port [$block findBTerm scan_out\\\[$index\\\]]
+      set port [$block findBTerm scan_out\[$index\]]
       set out_net [$port getNet]
       foreach iterm [$out_net getITerms] {
         set driver [$iterm getInst]

@@ -47,16 +47,19 @@ proc read_physical_libraries {} {
 }
 
 # a constraint that matches nothing stops the flow, as does an endpoint left unconstrained
-proc read_constraints {} {
+proc read_constraints {{sdc ""}} {
+  if {$sdc eq ""} {
+    set sdc $::env(FUNC_SDC)
+  }
   sta::redirect_string_begin
-  set failed [catch {read_sdc $::env(FUNC_SDC)} message]
+  set failed [catch {read_sdc $sdc} message]
   set log [sta::redirect_string_end]
   puts -nonewline $log
   if {$failed} {
     error $message
   }
   if {[regexp -line {^.*(not found|matched nothing|no .* match).*$} $log line]} {
-    error "$::env(FUNC_SDC): $line"
+    error "$sdc: $line"
   }
 }
 
@@ -102,13 +105,22 @@ proc set_parasitic_estimates {} {
   set_wire_rc -clock -layer M5
 }
 
-proc read_stage {name} {
+proc read_stage {name {sdc ""}} {
   global build min_routing_layer max_routing_layer min_clock_routing_layer
   read_db $build/$name.odb
   set_routing_layers -signal $min_routing_layer-$max_routing_layer -clock $min_clock_routing_layer-$max_routing_layer
   set_parasitic_estimates
-  read_constraints
+  read_constraints $sdc
   set_dont_use_cells
+}
+
+# one extraction serves every corner, since the kit's rules have a single process corner
+proc read_extracted_parasitics {} {
+  global platform build
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $build/eco.spef
+  read_spef $build/eco.spef
 }
 
 # the platform's list, the flop without a scan twin, and the scan and gating cells that the flow places itself
@@ -156,56 +168,71 @@ proc join_fence_groups {} {
 # Hold repair refuses a buffer wherever the driver has little setup slack on any of its
 # loads, which leaves scan inputs that share a driver with a critical functional path. This
 # repair puts delay cells in front of the failing pin alone, when the pin's own setup slack
-# allows the delay.
-proc repair_hold_at_pins {hold_margin setup_margin parasitics} {
+# allows the delay. The plan lists pins and cells, and every query comes before the first
+# edit, which leaves the found paths stale.
+proc plan_hold_at_pins {hold_margin setup_margin} {
   set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
   set delays {12.0 18.0 24.0 30.0}
-  set inserted 0
+  set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
+    -endpoint_path_count 1]
   set skipped 0
-  for {set round 1} {$round <= 4} {incr round} {
-    set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 \
-      -endpoint_path_count 1]
-    if {$paths eq {}} {
+  set needs {}
+  foreach path $paths {
+    set pin [get_property $path endpoint]
+    if {[get_property $pin is_port]} {
+      incr skipped
+    } else {
+      lappend needs $pin [expr {$hold_margin - [get_property $path slack]}]
+    }
+  }
+  set edits {}
+  foreach {pin need} $needs {
+    set setup [find_timing_paths -to $pin -path_delay max]
+    set room [expr {$setup eq {} ? 1e9 : [get_property [lindex $setup 0] slack] - $setup_margin}]
+    set choice -1
+    for {set index 0} {$index < [llength $cells]} {incr index} {
+      if {[lindex $delays $index] > $room} {
+        break
+      }
+      set choice $index
+      if {[lindex $delays $index] >= $need} {
+        break
+      }
+    }
+    if {$choice < 0} {
+      incr skipped
+    } else {
+      lappend edits $pin [lindex $cells $choice]
+    }
+  }
+  return [list [llength $paths] $skipped $edits]
+}
+
+proc insert_hold_cells {edits prefix} {
+  global hold_cell_count
+  if {![info exists hold_cell_count]} {
+    set hold_cell_count 0
+  }
+  foreach {pin cell} $edits {
+    insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name ${prefix}_$hold_cell_count \
+      -net_name ${prefix}_net_$hold_cell_count
+    incr hold_cell_count
+  }
+  return [expr {[llength $edits] / 2}]
+}
+
+proc repair_hold_at_pins {hold_margin setup_margin parasitics prefix {rounds 4}} {
+  set inserted 0
+  for {set round 1} {$round <= $rounds} {incr round} {
+    lassign [plan_hold_at_pins $hold_margin $setup_margin] found skipped edits
+    if {$found == 0} {
       break
     }
-    # every query comes before the first edit, which leaves the found paths stale
-    set skipped 0
-    set plan {}
-    foreach path $paths {
-      set pin [get_property $path endpoint]
-      if {[get_property $pin is_port]} {
-        incr skipped
-        continue
-      }
-      lappend plan $pin [expr {$hold_margin - [get_property $path slack]}]
+    incr inserted [insert_hold_cells $edits $prefix]
+    puts "hold repair at pins, round $round: $found endpoints, $inserted cells in all, $skipped left"
+    if {$parasitics ne ""} {
+      estimate_parasitics $parasitics
     }
-    set edits {}
-    foreach {pin need} $plan {
-      set setup [find_timing_paths -to $pin -path_delay max]
-      set room [expr {$setup eq {} ? 1e9 : [get_property [lindex $setup 0] slack] - $setup_margin}]
-      set choice -1
-      for {set index 0} {$index < [llength $cells]} {incr index} {
-        if {[lindex $delays $index] > $room} {
-          break
-        }
-        set choice $index
-        if {[lindex $delays $index] >= $need} {
-          break
-        }
-      }
-      if {$choice < 0} {
-        incr skipped
-      } else {
-        lappend edits $pin [lindex $cells $choice]
-      }
-    }
-    foreach {pin cell} $edits {
-      insert_buffer -buffer_cell $cell -load_pins $pin -buffer_name hold_pin_$inserted \
-        -net_name hold_pin_net_$inserted
-      incr inserted
-    }
-    puts "hold repair at pins, round $round: [llength $paths] endpoints, $inserted cells in all, $skipped left"
-    estimate_parasitics $parasitics
   }
   return $inserted
 }

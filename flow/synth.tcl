@@ -27,6 +27,11 @@ foreach lib [concat $cell_libs $macro_libs] {
 read_slang --top $top -G COALESCE_ENTRIES=$coalesce_entries --keep-hierarchy --ignore-assertions {*}$::env(SYNTH_SOURCES)
 hierarchy -check -top $top
 
+# arrays are mapped to flops here at their declared word width, because the memory pass
+# in synth may widen an array, and its flops then carry the names of other words
+yosys proc
+memory -nowiden
+
 synth -top $top -run begin:fine
 opt -fast -full
 memory_map
@@ -80,7 +85,6 @@ map_cells
 
 hilomap -hicell TIEHIx1_ASAP7_75t_L H -locell TIELOx1_ASAP7_75t_L L
 setundef -zero
-splitnets -ports
 insbuf -buf BUFx2_ASAP7_75t_L A Y
 opt_clean -purge
 check -assert

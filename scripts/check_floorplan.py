@@ -7,7 +7,7 @@ import odb
 
 ROOT = pathlib.Path(__file__).resolve().parent.parent
 
-DIE = (432.0, 86.4)
+DIE = (469.8, 93.96)
 CORE_MARGIN = 1.08
 UTILIZATION_TARGET = 52.0
 MACRO_COUNT = 23
@@ -24,10 +24,10 @@ CLOCK_PORTS = {"clk_core": "CLK_CORE", "clk_net": "CLK_NET", "pclk": "PCLK"}
 # edge, layer and span in x (um) of each group of ports
 PIN_SIDES = [
     (r"store_", "S", "M5", (22.0, 181.0)),
-    (r"load_", "S", "M5", (300.0, 333.0)),
-    (r"(clk_core|rst_core_n)$", "S", "M5", (200.0, 232.0)),
-    (r"(flit_|credit_)", "N", "M5", (250.0, 300.0)),
-    (r"(clk_net|rst_net_n)$", "N", "M5", (250.0, 300.0)),
+    (r"load_", "S", "M5", (320.0, 353.0)),
+    (r"(clk_core|rst_core_n)$", "S", "M5", (219.0, 251.0)),
+    (r"(flit_|credit_)", "N", "M5", (270.0, 320.0)),
+    (r"(clk_net|rst_net_n)$", "N", "M5", (270.0, 320.0)),
     (r"(p|scan_|test_mode)", "W", "M4", None),
 ]
 

@@ -360,7 +360,7 @@ def utilization_cases(args, folder):
     work = folder / "utilization"
     return [
         Case("utilization placed", check("utilization", "--odb", args.odb, "--out", work / "placed", "--allow-unrouted"), None,
-             allowed=[r"^utilization 5\d\.\d\d%, target 52 \+- 1%$"]),
+             allowed=[r"^utilization \d\d\.\d\d%, target 52 \+- 1%$"]),
         Case("utilization at target", check("utilization", "--odb", facts["good"], "--out", work / "good", "--allow-unrouted"), False),
         Case("utilization unrouted", check("utilization", "--odb", facts["good"], "--out", work / "unrouted"), True,
              [r"^\d+ of \d+ signal nets have no wires"]),

@@ -60,10 +60,17 @@ proc scan_source {net} {
       set net [[$inst findITerm A] getNet]
       continue
     }
+    # the gate's port input, seen through the port buffer
     foreach iterm [$inst getITerms] {
       if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-      foreach port [[$iterm getNet] getBTerms] {
-        if {[string match scan_in* [$port getName]]} { return [$port getName] }
+      set input [$iterm getNet]
+      for {set level 0} {$level < 4} {incr level} {
+        foreach port [$input getBTerms] {
+          if {[string match scan_in* [$port getName]]} { return [$port getName] }
+        }
+        set buffer [driver_of $input]
+        if {$buffer eq "" || ![string match BUF* [[[$buffer getInst] getMaster] getName]]} break
+        set input [[[$buffer getInst] findITerm A] getNet]
       }
     }
     return "cell:$master:[$inst getName]"

@@ -1,0 +1,134 @@
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_stage 6_route
+read_spef $build/6_route.spef
+
+set block [ord::get_db_block]
+set timing [open [report_file 6_eco_timing.rpt] w]
+
+proc report_worst {title} {
+  global corners timing
+  foreach corner $corners {
+    set line "$title $corner"
+    foreach delay {max min} {
+      set worst inf
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      append line [format " %s %.1f ps" [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
+    }
+    puts $timing $line
+    puts $line
+  }
+}
+
+report_worst "routed, extracted:"
+
+# cells as routed
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_global_routing_layer_adjustment $min_routing_layer-M5 0.25
+set_global_routing_layer_adjustment M6-$max_routing_layer 0.15
+global_route -start_incremental
+
+# Delay cells from the plans of each mode and corner: a pin takes its longest chain, cut
+# to what its setup slack allows at SS.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+set ss_delays {HB1xp67_ASAP7_75t_L 21.0 HB2xp67_ASAP7_75t_L 31.5 HB3xp67_ASAP7_75t_L 42.0 HB4xp67_ASAP7_75t_L 52.5}
+set chains {}
+foreach mode {func shift} {
+  foreach corner {SS TT FF} {
+    set plan [open $build/eco_plan_${mode}_$corner.txt]
+    foreach line [split [read $plan] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      set chain [lassign $line name slack]
+      set delay 0.0
+      foreach cell $chain {
+        set delay [expr {$delay + [dict get $ss_delays $cell]}]
+      }
+      if {![dict exists $chains $name] || [lindex [dict get $chains $name] 0] < $delay} {
+        dict set chains $name [list $delay $chain]
+      }
+    }
+    close $plan
+  }
+}
+set edits {}
+set cut 0
+dict for {name entry} $chains {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "ECO plan: no pin $name"
+  }
+  set setup [find_timing_paths -to $pin -path_delay max]
+  set room [expr {$setup eq {} ? 1e9 : [get_property [lindex $setup 0] slack] - 10.0}]
+  lassign $entry delay chain
+  while {$chain ne {} && $delay > $room} {
+    set delay [expr {$delay - [dict get $ss_delays [lindex $chain end]]}]
+    set chain [lrange $chain 0 end-1]
+    incr cut
+  }
+  foreach cell $chain {
+    lappend edits $pin $cell
+  }
+}
+puts "ECO plans: [dict size $chains] pins, [insert_hold_cells $edits hold_eco] delay cells, $cut cut for setup"
+
+# hold and setup in func
+repair_hold_at_pins 5 10 "" hold_eco_func 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
+set_dont_use_cells
+
+# Only new and resized cells are legalized: every other cell is locked where it was routed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]] &&
+      [lindex [dict get $routed [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fence_groups
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# wires of every net on a new, resized or moved cell
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: $changed new or changed cells, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+report_worst "after the edits, new nets unextracted:"
+close $timing
+
+detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
+
+write_stage 6_eco
