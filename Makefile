@@ -5,6 +5,9 @@ SHELL := /bin/bash
 TOP := rosario_ami
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 12
+# the ECO on the routed database is taken into the final stage with ECO=1
+ECO ?= 0
+FINAL_INPUT := $(if $(filter 1,$(ECO)),6_eco,6_route)
 COALESCE_ENTRIES ?= 16
 FLOW_BUILD ?= build/flow
 SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -12,7 +15,7 @@ FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
 
-export FLOW_BUILD THREADS COALESCE_ENTRIES FUNC_SDC SHIFT_SDC
+export FLOW_BUILD THREADS COALESCE_ENTRIES FUNC_SDC SHIFT_SDC FINAL_INPUT
 export FLOW_DIR := $(CURDIR)/flow
 export NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 
@@ -59,8 +62,8 @@ $(STAMPS)/eco_plan: $(FLOW_BUILD)/6_route.spef FORCE
 	$(call stamp,$< flow/eco_plan.tcl $(COMMON) $(SHIFT_SDC))
 $(STAMPS)/eco: $(ECO_PLANS) FORCE
 	$(call stamp,$(ECO_PLANS) flow/eco.tcl $(COMMON),$(ROUTE_ITERATIONS))
-$(STAMPS)/final: $(FLOW_BUILD)/6_eco.odb FORCE
-	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(COMMON))
+$(STAMPS)/final: $(FLOW_BUILD)/$(FINAL_INPUT).odb FORCE
+	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(COMMON),$(FINAL_INPUT))
 $(STAMPS)/image: $(FLOW_BUILD)/4_place.odb FORCE
 	$(call stamp,$< flow/layout_image.py)
 $(STAMPS)/views: $(FLOW_BUILD)/7_final.odb FORCE
@@ -121,8 +124,8 @@ $(FLOW_BUILD)/4_place.png: $(STAMPS)/image
 	$(PYTHON_EXE) flow/layout_image.py $(FLOW_BUILD)/4_place.def $@
 
 $(FLOW_BUILD)/views/$(TOP).lef: $(STAMPS)/views
-	for corner in SS FF; do \
-	  VIEW_CORNER=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
+	for corner in SS TT FF; do \
+	  VIEW_CORNER=$$corner FLOW_CORNERS=$$corner $(OPENROAD) flow/views.tcl 2>&1 | tee $(LOGS)/views_$$corner.log; \
 	done
 
 synth: $(NETLIST)

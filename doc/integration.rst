@@ -287,7 +287,12 @@ Known limits
 * An H access to a table or counter may take up to 16 wait cycles.
 * The status counters are 16 bits wide and saturate.
 * Scan shift is the only test mode that is timed. Capture timing is not signed off.
-* The block has 53,477 placed cells (run place-4), against the estimate of about 50,000, at the smallest coalescer
-  size of 16 entries. The standard cells take 9,740 um² and the taps 171 um² there, against 8,459 um² planned for
-  both, so utilization (56.0%) is already above the 52% target at placement, and 61.7% on the first routed
-  database (run route-1). The outline is recomputed from that area.
+* The block has about 53,200 cells after placement and 73,895 on the routed database (run route-2), taps excluded,
+  against the estimate of about 50,000, at the smallest coalescer size of 16 entries. The tree, the repairs and
+  about 16,600 hold cells make the difference. The outline was recomputed from the routed area of the first pass,
+  and the routed cells of run route-2 (11,706 um²) fill it to 51.86%.
+* The hold-repair cells take 10.03% of the standard-cell area (run route-2), 3.6 um² over the budget, most of them
+  serving ``shift``.
+* The final database has no ECO. Setup misses by 121.7 ps at SS and hold by up to 34.7 ps (run route-2). The ECO
+  stage plans those repairs, but its routing ended with 8,671 violations after the router stopped at a pin without
+  an access point, so it is not in the default flow.

@@ -29,7 +29,7 @@ puts "SRAM clock pins taken off the tree: $macro_clock_pins"
 # at every corner and leaves the skew at FF larger than at SS.
 # The builder takes the clock gates for macro sinks and clusters those over 168 um by default:
 # the long leaf wires to the gates then set the latest arrival, and the builder's balancing
-# delayed the whole tree to it (608 ps at SS at placement, against 450 with this setting).
+# delayed the whole tree to it (608 ps at SS at placement, against 450 with this setting, run cts-3).
 set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 40 -macro_clustering_max_diameter 40 \

@@ -1,6 +1,6 @@
 source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
-read_stage 6_eco
+read_stage $::env(FINAL_INPUT)
 
 # fill
 set fill {}

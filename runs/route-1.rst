@@ -109,5 +109,21 @@ Own checks on the final database
 The figures at placement (cts-2) read the tree with the flow's clock-wire setting, and the extracted tree is
 faster: the insertion delay meets its limit at SS here, while the skew at SS does not.
 
-Not run: the hand-off views (``make views``) and the full ``signoff`` run as one command. The outline was not
-recomputed from this area, and the RTL is not frozen.
+The full ``signoff`` run was then made once as one command on the same database (``signoff run
+signoff/rosario_ami.toml -j 6``, 22 minutes):
+
+.. code-block:: text
+
+   SIGNOFF FAIL rosario_ami (not signed off): 17 passed; failed: routing, goals; open: gatesim, rtl, power, ir,
+   drc, lvs, slack, clocks, electrical, record; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every slack, clock, electrical and equivalence figure equalled those of the separate group runs above. The
+routing check, which the group runs had not reached, failed on 1,930 router violations in and around the congested
+spot (312 end-of-line keep-out markers on M2, 295 on M4, 199 on M3, and cut spacing and cut shorts on V2 to V6),
+and no pending row covered it. The goals passed, so their pending row was stale. The record check needs a run
+with ``--record``. Equivalence was traced to synthesis: the memory pass widened ``queue_read`` of the receive
+buffer from 16 words of 7 bits to 4 of 28, so 21 flops carried the names of other words, and the other
+differences followed from those pairs. Mapping the arrays at their declared width before ``synth`` made every
+item of the check pass on a netlist synthesized alone. The fixes went into run route-2.
+
+Not run: the hand-off views (``make views``).

@@ -80,6 +80,24 @@ them, so a dash means that stage was not reached.
      - 467 at global route
      - 1,930 router violations; 70 deck markers, 84 shorts
      - 11,801 um2
+   * - cts-3
+     - clock trees on the first placement at the 469.8-um outline
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - route-2
+     - 469.8 x 93.96 um outline, routed, filled, GDS, views, full sign-off (ECO tried, not taken)
+     - -121.7 ps (extracted)
+     - -1.16 ns
+     - +5.6 ps (extracted)
+     - -34.7 ps (func and shift, FF)
+     - 0 at global route
+     - 0 router violations; deck and LVS pass
+     - 11,706 um2
 
 Each run named here has a record of its own in this folder. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of route-1.
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of route-2.

@@ -10,38 +10,42 @@ level in ASAP7 with 23 SRAM macros, CLK_CORE at 800 MHz, CLK_NET at 1 GHz, PCLK 
 
 ![Routed layout](runs/route_layout.png)
 
-The design is **not signed off**. The RTL, testbench, constraints and the flow to GDS are in place, and the first
-full pass has been taken through routing and every group of `signoff` checks (run route-1), so that each miss is
-known. The misses stand in signoff/pending with their figures and causes, and the runs are recorded in runs/. The
-RTL is not frozen, because the equivalence differences of the first pass are not yet analysed, and the outline is
-still to be recomputed from the routed area. The synthesized design has 48,997 cells with `COALESCE_ENTRIES` at 16, the lowest value allowed and
-the nearest to 50,000 placed cells (53,477 placed in run place-4). Figures that rest on the typical-only SRAM views
-carry a 10% derate and are estimates. Departures from the specification's general rules and the known weaknesses
-are listed in the integration notes, section Known limits.
+The design is **not signed off**. The second full pass (run route-2) took the frozen RTL to a routed database
+at the outline recomputed from the first pass, 469.8 x 93.96 um, with no router violation, and the full `signoff`
+run on it passes bench, coverage, mutants, equivalence, gate-level simulation, crossings, power, IR drop, routing,
+DRC and LVS. It misses setup at SS by 121.7 ps, hold at every corner by up to 34.7 ps, slew on 930 pins at SS and
+clock slew on 117 register clock pins at TT, and the project's own checks miss the SRAM clock offset window and
+the hold-repair budget by 3.6 um2. Each miss stands in signoff/pending with its figure and cause, and the runs are
+recorded in runs/. The ECO stage that repairs the timing misses on the routed database (`make eco`) is written and
+ran once, but its routing ended with violations, so the final stage takes it only with `ECO=1`. Figures that rest
+on the typical-only SRAM views carry a 10% derate and are estimates. Departures from the specification's general
+rules and the known weaknesses are listed in the integration notes, section Known limits.
+
+RTL freeze: the RTL in rtl/ is frozen at commit 1e12709. A later RTL change needs a reason from a report, a review
+or a failing test, and is listed here with it.
 
 ## Targets and results
 
 | target | limit | measured | run |
 |---|---|---|---|
-| store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0 | bench `test=workload`, runs `function-2`, `route-1` |
+| store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0 | bench `test=workload`, run `route-2` |
 | launch to flit port latency | 16.25 ns | 11.675 ns worst over 12 clock phases | bench `test=link`, run `function-2` |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 11 runs pass, 99.8% and 99.6%, 100% and 95% | runs `function-2`, `route-1` |
-| gate-level simulation of the bench | pass | not run: the netlists split the bus ports (open) | run `route-1` |
-| equivalence of RTL and netlist | pass | 815 registers differ, not analysed (open) | run `route-1` |
-| CLK_CORE setup at SS, placed | WNS at least -62 ps (trial) | +50.4 ps | run `place-4` |
-| CLK_NET setup at SS, placed | WNS at least -50 ps (trial) | +65.4 ps | run `place-4` |
-| setup, both modes, SS, TT, FF, routed | 0 ps | -128.9 ps in `func` at SS, 71 endpoints (open) | run `route-1` |
-| hold, both modes, SS, TT, FF, routed | 0 ps | -80.9 ps in `shift` at SS from `scan_in[1]`, 636 endpoints at FF in each mode (open) | run `route-1` |
-| slew, capacitance, port buffers | Liberty and SDC limits | 2,054 pins over in slew at SS on `test_mode`, 90 ports without buffer (open) | run `route-1` |
-| register skew, CLK_CORE and CLK_NET | 80 ps | 103.7 ps at SS (76.8 TT, 61.4 FF) for CLK_CORE (open), 38.8 ps for CLK_NET | run `route-1` |
-| insertion delay | 350 ps | 349.1 ps at SS | run `route-1` |
-| SRAM clock offset at FF | 30 to 40 ps early | 10.8 ps late to 49.5 ps early (open) | run `route-1` |
-| hold-repair area | 10% of standard-cell area | 9.68% (1,142.7 um2) | run `route-1` |
-| SLVT share | 25% of cells | 0.84% | run `route-1` |
-| utilization on the routed database | 52% at 5:1 | 61.7% (open) | run `route-1` |
-| scan shift through every chain, four-state reset | no mismatch, no unknown output | pass, pass | run `route-1` |
-| power, static IR drop | 3% per rail | not measured: the workload needs the netlist ports (open) | run `route-1` |
-| DRC, LVS | clean | 70 markers in 7 rules, 84 shorts, from 1,930 router violations left (open) | run `route-1` |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 11 runs pass, 99.8% and 99.6%, 100% and 95% | run `route-2` |
+| gate-level simulation of the bench, synthesized and final netlists | pass | pass, 11 runs from four start states | run `route-2` |
+| equivalence of RTL and netlists | pass | pass (4 of 47,471 compare points on random cycles) | run `route-2` |
+| setup, both modes, SS, TT, FF, routed | 0 ps | -121.7 ps in `func` at SS, 36 endpoints (open); TT +99.3 ps, FF +192.3 ps | run `route-2` |
+| hold, both modes, SS, TT, FF, routed | 0 ps | `func` -10.0, -27.1, -34.7 ps, `shift` -21.3, -29.2, -34.7 ps at SS, TT, FF (open) | run `route-2` |
+| slew, capacitance, port buffers | Liberty and SDC limits | slew over on 930 pins at SS (worst 567 ps, open); capacitance and port buffers pass | run `route-2` |
+| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 79.3, 59.4, 47.7 ps, CLK_NET 52.1, 40.6, 33.6 ps at SS, TT, FF | run `route-2` |
+| insertion delay | 350 ps | 308.9 ps at SS | run `route-2` |
+| port skew and clock slew | sign-off limits | port skew passes; 117 clock pins over 60 ps at TT (open) | run `route-2` |
+| SRAM clock offset at FF | 30 to 40 ps early | 2.9 ps late to 56.4 ps early, 29 of 41 pins outside (open) | run `route-2` |
+| hold-repair area | 10% of standard-cell area | 10.03% (1,174.2 um2, open) | run `route-2` |
+| SLVT share | 25% of cells | 0.63% | run `route-2` |
+| utilization on the routed database | 52% at 5:1 | 51.86% | run `route-2` |
+| scan shift through every chain, four-state reset | no mismatch, no unknown output | pass, pass | run `route-2` |
+| power, static IR drop | 3% per rail | 156.6 mW at TT on the workload; 1.19% VDD, 1.21% VSS | run `route-2` |
+| DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `route-2` |
 
 ## Using the repository
 
@@ -54,7 +58,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in place from `$FLOW_HOME/platforms/
 | `make ci` | the landing checks, run by `.ci/run`: lock, design, bench, coverage and mutants in `signoff`, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the bad-input runs of the own checks (`make check-scripts`) |
 | `make bench` | all testbench runs in Verilator |
 | `make model` | the two Murphi models of the credit protocol |
-| `make place`, `make cts`, `make route`, `make final`, `make gds`, `make views` | the flow stage by stage, into `build/flow`; the clock tree is built in four steps (tree, skew, SRAM clocks, repair) |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow stage by stage, into `build/flow`; the clock tree is built in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner and routes the changes, and `make final ECO=1` takes it into the final database |
 | `make signoff` | every stage to GDS and the hand-off views, then the full `signoff` run and the project's own checks |
 
 The test command is `make ci`.
