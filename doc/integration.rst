@@ -295,4 +295,4 @@ Known limits
   serving ``shift``.
 * The final database has no ECO. Setup misses by 121.7 ps at SS and hold by up to 34.7 ps (run route-2). The ECO
   stage plans those repairs, but its routing ended with 8,671 violations after the router stopped at a pin without
-  an access point, so it is not in the default flow.
+  an access point, the same pin in a second attempt, so it is not in the default flow.
