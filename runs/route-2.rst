@@ -62,9 +62,9 @@ The stage then took the wires off that pin's net and routed again. That pass wen
 with the 8,671 violations left by the stopped one and ended with exactly as many after twelve iterations (no change
 from iteration 4 on, 45 minutes). The final stage therefore took the routed database without the ECO, and the
 ECO is taken in only with ``make final ECO=1``. A second attempt kept a free site on each side of every new cell
-during legalization, and the router stopped at the same pin about 15 minutes in. That flop is in no hold plan, so
-neither its own pins nor a cell beside it in its row explain the miss. The attempt was stopped, the padding was
-not kept, and the cause is not found.
+during legalization, and the router stopped at the same pin about 15 minutes in. That flop is in no hold plan, and
+the padding did not change the outcome. The attempt was stopped, the padding was not kept, and the cause is not
+found.
 
 Sign-off
 --------
