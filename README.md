@@ -16,8 +16,9 @@ run on it passes bench, coverage, mutants, equivalence, gate-level simulation, c
 DRC and LVS. It misses setup at SS by 121.7 ps, hold at every corner by up to 34.7 ps, slew on 930 pins at SS and
 clock slew on 117 register clock pins at TT, and the project's own checks miss the SRAM clock offset window and
 the hold-repair budget by 3.6 um2. Each miss stands in signoff/pending with its figure and cause, and the runs are
-recorded in runs/. The ECO stage that repairs the timing misses on the routed database (`make eco`) is written and
-ran once, but its routing ended with violations, so the final stage takes it only with `ECO=1`. Figures that rest
+recorded in runs/. The ECO stage that repairs the timing misses on the routed database (`make eco`) is written, but
+in both attempts the router stopped at a pin without an access point, and the first ended with router violations,
+so the final stage takes it only with `ECO=1`. Figures that rest
 on the typical-only SRAM views carry a 10% derate and are estimates. Departures from the specification's general
 rules and the known weaknesses are listed in the integration notes, section Known limits.
 
