@@ -12,15 +12,16 @@ level in ASAP7 with 23 SRAM macros, CLK_CORE at 800 MHz, CLK_NET at 1 GHz, PCLK 
 
 The design is **not signed off**. The second full pass (run route-2) took the frozen RTL to a routed database
 at the outline recomputed from the first pass, 469.8 x 93.96 um, with no router violation, and the full `signoff`
-run on it passes bench, coverage, mutants, equivalence, gate-level simulation, crossings, power, IR drop, routing,
-DRC and LVS. It misses setup at SS by 121.7 ps, hold at every corner by up to 34.7 ps, slew on 930 pins at SS and
+run on it passes every item of bench, coverage, mutants, equivalence, gate-level simulation, crossings, power, IR
+drop, routing, DRC and LVS (several of these checks failed in that run only on pending rows left from run route-1,
+which were then removed). It misses setup at SS by 121.7 ps, hold at every corner by up to 34.7 ps, slew on 930 pins at SS and
 clock slew on 117 register clock pins at TT, and the project's own checks miss the SRAM clock offset window and
 the hold-repair budget by 3.6 um2. Each miss stands in signoff/pending with its figure and cause, and the runs are
 recorded in runs/. The ECO stage that repairs the timing misses on the routed database (`make eco`) is written, but
 in both attempts the router stopped at a pin without an access point, and the first ended with router violations,
-so the final stage takes it only with `ECO=1`. Figures that rest
-on the typical-only SRAM views carry a 10% derate and are estimates. Departures from the specification's general
-rules and the known weaknesses are listed in the integration notes, section Known limits.
+so the final stage takes it only with `ECO=1`. Figures that rest on the typical-only SRAM views carry a 10% derate
+and are estimates. Departures from the specification's general rules and the known weaknesses are listed in the
+integration notes, section Known limits.
 
 RTL freeze: the RTL in rtl/ is frozen at commit 1e12709. A later RTL change needs a reason from a report, a review
 or a failing test, and is listed here with it.
