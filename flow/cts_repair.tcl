@@ -6,6 +6,7 @@ read_stage 5_2_sram_clock
 # The clock nets were repaired with the tree, and the skew stage came after: no clock net
 # changes here.
 estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 10 -skip_buffer_removal
 # The platform bars the delay cells with its *xp* pattern: hold repair may use them.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]

@@ -79,7 +79,8 @@ dict for {name entry} $chains {
 }
 puts "ECO plans: [dict size $chains] pins, [insert_hold_cells $edits hold_eco] delay cells, $cut cut for setup"
 
-# hold and setup in func
+# slew and capacitance on extracted parasitics, then hold and setup in func
+repair_design -slew_margin 10 -cap_margin 10
 repair_hold_at_pins 5 10 "" hold_eco_func 2
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
 repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
@@ -101,85 +102,35 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# Wires of every net on a new, resized or moved cell, and on the cells beside them: a routed
-# pin beside a new cell can lose its access point, and the router then stops (DRT-1231).
-set dbu [$block getDbUnitsPerMicron]
-set bin_width [expr {5 * $dbu}]
-set bins {}
-set changed_insts {}
+set changed 0
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "NONE"} {
-    continue
-  }
-  set box [$inst getBBox]
-  dict lappend bins [list [$box yMin] [expr {[$box xMin] / $bin_width}]] $inst
   set name [$inst getName]
   if {![dict exists $routed $name] || [dict get $routed $name] ne [list [$inst getLocation] [[$inst getMaster] getName]]} {
-    lappend changed_insts $inst
+    incr changed
   }
 }
-set reach [expr {$dbu / 2}]
-set reroute {}
-foreach inst $changed_insts {
-  dict set reroute $inst 1
-  set box [$inst getBBox]
-  set row_height [$box getDY]
-  foreach y [list [expr {[$box yMin] - $row_height}] [$box yMin] [expr {[$box yMin] + $row_height}]] {
-    for {set bin [expr {([$box xMin] - $reach) / $bin_width - 1}]} {$bin <= ([$box xMax] + $reach) / $bin_width} {incr bin} {
-      if {![dict exists $bins [list $y $bin]]} {
-        continue
-      }
-      foreach other [dict get $bins [list $y $bin]] {
-        set near [$other getBBox]
-        if {[$near xMax] >= [$box xMin] - $reach && [$near xMin] <= [$box xMax] + $reach} {
-          dict set reroute $other 1
-        }
-      }
-    }
+# The incremental global route gives the changed nets new guides and keeps every other
+# net's guides. Rerouting only the changed nets and their neighbours stopped twice in run
+# route-2 (DRT-1231 on a scan-enable pin whose row the ECO had not changed, then 8,671
+# violations that the router did not clear), so every routed wire is taken off and the
+# detailed router routes the whole block again from the guides.
+global_route -end_incremental
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-}
-set touched {}
-foreach inst [dict keys $reroute] {
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] eq "SIGNAL"} {
-      dict set touched [$net getName] $net
-    }
-  }
-}
-foreach net [dict values $touched] {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
+    incr rerouted
   }
 }
-puts "ECO: [llength $changed_insts] new or changed cells, [dict size $reroute] cells with their neighbours,\
-  [dict size $touched] nets to route again"
-global_route -end_incremental
+puts "ECO: $changed new or changed cells, $rerouted nets routed again from their guides"
 
 report_worst "after the edits, new nets unextracted:"
 close $timing
 
-# a pin that still has no access point loses its net's wires, and routing starts again
-for {set attempt 1} {$attempt <= 3} {incr attempt} {
-  set route_log ""
-  set command [list detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) \
-    -verbose 1]
-  if {![catch {tee -variable route_log $command} message]} {
-    break
-  }
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error $message
-  }
-  set slash [string last / $pin_name]
-  set iterm [[$block findInst [string range $pin_name 0 [expr {$slash - 1}]]] findITerm [string range $pin_name [expr {$slash + 1}] end]]
-  set net [$iterm getNet]
-  puts "ECO: $pin_name has no access point, routing [$net getName] again"
-  global_route -start_incremental
-  if {[$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-  global_route -end_incremental
-}
+detailed_route -output_drc [report_file 6_eco_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_stage 6_eco

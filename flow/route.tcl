@@ -25,6 +25,8 @@ if {[check_antennas] > 0} {
 # each repair move ran the congestion rounds again every time and did not finish one
 # iteration in 15 minutes.
 estimate_parasitics -global_routing
+# long routed nets keep the drivers that placement chose unless slew is repaired here
+repair_design -slew_margin 20 -cap_margin 20
 # buffer removal took the port buffers off 90 ports in the first pass
 repair_timing -setup -setup_margin 5 -skip_buffer_removal
 # The platform bars the delay cells with its *xp* pattern: hold repair may use them.
