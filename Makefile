@@ -5,9 +5,7 @@ SHELL := /bin/bash
 TOP := rosario_ami
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 12
-# the ECO on the routed database is taken into the final stage with ECO=1
-ECO ?= 0
-FINAL_INPUT := $(if $(filter 1,$(ECO)),6_eco,6_route)
+FINAL_INPUT := 6_eco
 COALESCE_ENTRIES ?= 16
 FLOW_BUILD ?= build/flow
 SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -170,7 +168,7 @@ bench:
 # the full sign-off, then the project's own checks on the final database; every one runs, and any miss fails
 signoff: final gds views check-floorplan
 	status=0; \
-	signoff run $(SIGNOFF_CONFIG) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
 	for check in utilization vt_mix hold_repair clock_tree_report scan_shift_sim reset_sim; do \
 	  python3 scripts/$$check.py --odb $(FLOW_BUILD)/7_final.odb || status=1; \
 	done; \
