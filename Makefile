@@ -12,6 +12,7 @@ SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
 FUNC_SDC ?= constraints/func.sdc
 SHIFT_SDC ?= constraints/shift.sdc
 SIGNOFF_CONFIG ?= signoff/$(TOP).toml
+SIGNOFF_RUN ?= build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 
 export FLOW_BUILD THREADS COALESCE_ENTRIES FUNC_SDC SHIFT_SDC FINAL_INPUT
 export FLOW_DIR := $(CURDIR)/flow
@@ -23,7 +24,7 @@ ECO_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/e
 LOGS := $(FLOW_BUILD)/logs
 COMMON := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: all synth floorplan pdn place cts route eco final gds image views model bench early \
+.PHONY: all synth floorplan pdn place cts route eco final gds image views views-check model bench early \
   check-floorplan check-scripts ci-flow ci ci-function signoff clean FORCE
 
 all: final
@@ -51,7 +52,7 @@ $(STAMPS)/clock_skew: $(FLOW_BUILD)/5_1_tree.odb FORCE
 $(STAMPS)/sram_clock: $(FLOW_BUILD)/5_1_skew.odb FORCE
 	$(call stamp,$< flow/sram_clock.tcl $(COMMON))
 $(STAMPS)/cts_repair: $(FLOW_BUILD)/5_2_sram_clock.odb FORCE
-	$(call stamp,$< flow/cts_repair.tcl $(COMMON) $(SHIFT_SDC))
+	$(call stamp,$< $(FLOW_BUILD)/scan_chains.json flow/cts_repair.tcl flow/scan.tcl $(COMMON) $(SHIFT_SDC))
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb FORCE
 	$(call stamp,$< flow/route.tcl $(COMMON) $(SHIFT_SDC),$(ROUTE_ITERATIONS))
 $(STAMPS)/extract: $(FLOW_BUILD)/6_route.odb FORCE
@@ -138,6 +139,10 @@ gds: $(FLOW_BUILD)/$(TOP).gds
 image: $(FLOW_BUILD)/4_place.png
 views: $(FLOW_BUILD)/views/$(TOP).lef
 
+# every view read back by the tool that takes it, against the sign-off run of the same database
+views-check: views
+	python3 scripts/read_views.py --views $(FLOW_BUILD)/views --signoff $(SIGNOFF_RUN) --out $(FLOW_BUILD)/views_check
+
 check-floorplan: $(FLOW_BUILD)/4_place.odb
 	openroad -no_init -no_splash -exit -python scripts/check_floorplan.py $< $(FLOW_BUILD)/scan_chains.json
 
@@ -169,9 +174,11 @@ bench:
 signoff: final gds views check-floorplan
 	status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS) --record || status=1; \
-	for check in utilization vt_mix hold_repair clock_tree_report scan_shift_sim reset_sim; do \
+	$(MAKE) views-check || status=1; \
+	for check in utilization vt_mix clock_tree_report scan_shift_sim reset_sim; do \
 	  python3 scripts/$$check.py --odb $(FLOW_BUILD)/7_final.odb || status=1; \
 	done; \
+	python3 scripts/hold_repair.py --odb $(FLOW_BUILD)/7_final.odb --report $(FLOW_BUILD)/hold_repair.txt || status=1; \
 	exit $$status
 
 clean:

@@ -59,6 +59,30 @@ be asserted in any order and may overlap.
      - ``NODE_ID`` reads 0 and ``CREDIT_INIT`` 8 until software writes them again. An access started during the
        reset is answered once the reset has been released.
 
+A reset asserted alone clears its own domain and both sides of every crossing that touches it. The specification,
+section Effect of each reset, gives the full lists.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 50 34
+
+   * - reset alone
+     - lost
+     - kept
+   * - ``rst_core_n``
+     - all core-domain state, every FIFO and queue, the credit counters and handler entries (rewritten by the init
+       walk)
+     - registers, the PCLK half of an APB access, the open-message bits of the link
+   * - ``rst_net_n``
+     - the flit and credit FIFOs, the rest of a message half sent, granted messages not yet in their transmit FIFO,
+       a partly received message, the credits waiting to be returned, the open-message bits
+     - slots, launch queues, credit counters, complete received messages, registers
+   * - ``presetn``
+     - register values and an APB access in flight
+     - traffic in the other domains, the status counters
+
+While a domain is in reset, every port that it serves holds its ready low, so no transfer is accepted there.
+
 Recovery after a core reset
 ===========================
 
@@ -132,34 +156,94 @@ The credit protocol relies on three properties of the router and network:
 Pins and layers
 ===============
 
+Every signal pin is a 0.024 x 0.2 um rectangle on the die edge. The positions below are taken from the LEF view of
+run route-2 (x from the west edge, y from the south edge, in um).
+
 .. list-table::
    :header-rows: 1
-   :widths: 12 10 78
+   :widths: 10 8 24 58
 
    * - edge
      - layer
+     - span
      - pins
    * - south
      - M5
-     - store port under the slot buffer (x 22 to 181), load port under receive dispatch (x 300 to 333),
-       ``clk_core`` and ``rst_core_n`` at the middle of the edge
+     - x 22.7 to 179.9
+     - store port (``store_core``, ``store_data``, ``store_offset``, ``store_ready``, ``store_slot``,
+       ``store_valid``), under the slot buffer
+   * - south
+     - M5
+     - x 234.4 and 235.3
+     - ``clk_core`` and ``rst_core_n``, at the middle of the edge
+   * - south
+     - M5
+     - x 323.3 to 349.6
+     - load port (``load_core``, ``load_data``, ``load_data_*``, ``load_ready``, ``load_valid``, ``load_vc``)
    * - north
      - M5
-     - flit and credit ports, ``clk_net`` and ``rst_net_n``, over the network logic (x 250 to 300)
+     - x 271.4 to 290.7
+     - flit output (``flit_out_*``)
+   * - north
+     - M5
+     - x 290.8 to 292.6
+     - credit input (``credit_in_*``)
+   * - north
+     - M5
+     - x 294.5 and 295.4
+     - ``clk_net`` and ``rst_net_n``
+   * - north
+     - M5
+     - x 297.4 to 318.6
+     - credit output (``credit_out_*``), then flit input (``flit_in_*``)
    * - west
      - M4
-     - APB, ``pclk``, ``presetn``, ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - y 2.3 to 28.7
+     - ``scan_clk``, ``scan_en``, ``test_mode``, ``scan_in[23:0]``, ``scan_out[23:0]``
+   * - west
+     - M4
+     - y 32.9 to 91.9
+     - APB (``paddr``, ``prdata``, ``pwdata``, ``psel``, ``penable``, ``pwrite``, ``pready``, ``pslverr``),
+       ``pclk`` at y 41.5 and ``presetn`` at y 66.7
 
-The block routes signals on M1 to M7 and uses nothing above M7, so M8 and M9 over the block are free for the chip.
-Pin positions are given by the LEF view.
+The east edge has no pin. The block routes signals on M1 to M7 and uses nothing above M7, so M8 and M9 over the
+block are free for the chip.
 
-Supply pins
-===========
+Supply pins, power and IR drop
+==============================
 
-``VDD`` and ``VSS`` are pins on the M7 straps of the block grid, which run north to south and repeat along the
-strip. The chip grid must reach every M7 strap from M8. The block holds its own static IR drop within 3% of the
-supply on each rail, measured from its M7 pins, so the drop of the chip grid to those pins is the chip's to budget on
-top of it. The block's macro power for IR analysis is 53 mW, from the specification, section Power and IR drop.
+``VDD`` and ``VSS`` are pins on the M7 straps of the block grid, 44 shapes each, which run north to south and repeat
+along the strip. The chip grid must reach every M7 strap from M8. The block holds its own static IR drop within 3% of
+the supply on each rail, measured from its M7 pins, so the drop of the chip grid to those pins is the chip's to
+budget on top of it.
+
+The sign-off power run of run route-2 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
+macros are counted with their Liberty power at that activity plus the power that the specification sets for IR
+analysis, 2 mW for each two-port macro, 4 mW for each 256x128 and 1 mW for the 256x32 (53 mW in all, all active).
+
+.. list-table:: Power and static IR drop (run route-2)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - item
+     - value
+   * - total power
+     - 156.6 mW
+   * - macros
+     - 144.3 mW (91.3 mW from their Liberty, 53 mW set)
+   * - each two-port macro, 256x128, 256x32
+     - 6.4 mW, 6.3 mW, 3.3 mW
+   * - clock tree, registers, other logic
+     - 5.3 mW, 4.0 mW, 3.0 mW
+   * - IR drop on ``VDD``
+     - 8.36 mV (1.19%)
+   * - IR drop on ``VSS``
+     - 8.46 mV (1.21%)
+   * - worst point
+     - the credit table macro of bank 2, at (174.9, 78.8)
+
+The IR analysis is static, with ideal supplies on the M7 pin shapes. The macro figures rest on typical-only Liberty
+views, so the power and the IR drop are estimates.
 
 Timing budgets at the ports
 ===========================
@@ -200,7 +284,19 @@ neighbouring block and about 25 um of M4 plus one input pin.
      - 5.2 ns in, 5.2 ns out
 
 The last column is the period less the delay and the setup uncertainty of 3% of the period. Hold uncertainty is
-10 ps.
+10 ps. In ``shift`` each scan port takes the clock of the tree that its chain runs on (``SCAN_CLK_CORE``,
+``SCAN_CLK_NET`` or ``SCAN_PCLK``, generated at the clock mux of each tree).
+
+The reset pins are asynchronous. Each is bounded by a maximum delay of 1,000 ps in ``func`` and 4.5 ns in ``shift``,
+counted without clock latency, and has no removal check, because every domain retimes the release through its own
+synchronizer.
+
+The SDC of each mode finds the register nearest the mean clock arrival with ``at_mean_arrival``, a procedure of the
+sign-off command's Tcl library ``/opt/signoff/sdc.tcl``, which the SDC sources. A chip-level timer must read that file
+too, or take the budgets as written by ``write_sdc`` after the SDC has been read on the block. That library leaves the
+macros out of the mean only in OpenROAD, so OpenSTA alone picks other reference registers. On the views of run
+route-2 the worst ``shift`` hold at SS is -22.4 ps in OpenSTA alone and -21.3 ps in OpenROAD, which is the sign-off
+figure.
 
 Scan
 ====
@@ -211,7 +307,7 @@ root, and ``scan_en`` at 1 shifts the chains at 100 MHz. ``scan_en`` is also the
 all gated registers shift. Each scan flop inverts the shifted data, so a chain with an odd number of flops inverts it.
 The flop order comes from the scan step with the netlist.
 
-.. list-table:: Scan chains (run place-4)
+.. list-table:: Scan chains (run route-2)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -236,33 +332,90 @@ output except ``scan_out`` changes only at a rising edge of ``scan_clk``.
 Hand-off views
 ==============
 
+``make views`` writes every view from the final database into one folder, and ``make views-check`` reads each of
+them back in the tool that takes it.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 26 74
+
+   * - file
+     - content
+   * - ``rosario_ami.gds``
+     - the routed layout, with a label and a pin shape for every port on its metal layer, and the die area. The kit
+       has no layout for its SRAM macros, which stay empty cells.
+   * - ``rosario_ami.lef``
+     - outline, pins and obstructions on M1 to M7 (``write_abstract_lef``)
+   * - ``rosario_ami.v``
+     - the final netlist, with scan chains and the physical-only cells (fill, decap, tap)
+   * - ``rosario_ami_SS.lib``, ``_TT``, ``_FF``
+     - timing model of the block in ``func`` at each corner (``write_timing_model``)
+   * - ``rosario_ami_SS.spef``, ``_TT``, ``_FF``
+     - parasitics extracted from the routed layout. The kit has one set of extraction rules, so the three files
+       are the same.
+   * - ``rosario_ami_func.sdc``, ``rosario_ami_shift.sdc``
+     - constraints of the two modes
+   * - ``model_SS.sdc``, ``_TT``, ``_FF``
+     - the ``func`` constraints without ``set_driving_cell``, from which the timing models were written
+
+The timing models come from ``write_timing_model``, which ignores port delays, loads and derates. Its setup and
+hold values at the inputs are scalars, and its clock-to-output arcs are tables over the output load with no input
+slew dependence. It holds the latest clock-to-output delay only, so an output's hold check against the model is
+not meaningful, and it cannot hold the reset pins' exceptions. The models rest on the typical-only macro views, so
+their figures are estimates.
+
+The read-back check reads the LEF after the kit's technology LEF in OpenROAD and the GDS in KLayout. It compares
+the outline of each with the die area of the signed-off layout and finds every netlist port, bus bits expanded, as
+a LEF pin with a shape on the die edge and as a GDS label on a pin shape at the same edge, on M5 at the north and
+south edges and on M4 at the west. Each Liberty model is read in OpenSTA, instantiated in a netlist of its own and
+timed against the flat netlist with the SPEF and the model's SDC at the same corner, both without port delays,
+derates and uncertainty and with the SDC's 5 fF on each output. The check takes every scalar port and the lowest, middle and highest bit of each bus, except the
+clock and reset pins, and compares the setup and hold slack of each input and the setup slack of each output with
+each clock launching and capturing at time 0. The netlist, the SPEF and the SDC of each mode are read in a fresh
+OpenROAD session for each corner, with the sign-off's settings (propagated clocks, on-chip variation, recovery and
+gating checks), and the worst setup and hold slack must match the sign-off run within 1 ps.
+
+.. list-table:: Read-back of the views of run route-2
+   :header-rows: 1
+   :widths: 22 52 14 12
 
    * - view
-     - content
-   * - GDS
-     - the routed layout
-   * - LEF
-     - outline, pins and obstructions on M1 to M7
-   * - Liberty
-     - timing model of the block at SS and FF
-   * - netlist
-     - the final Verilog netlist, with scan chains
-   * - SPEF
-     - parasitics extracted from the routed layout
-   * - SDC
-     - constraints for ``func`` and ``shift`` modes
+     - read back
+     - result
+     - time
+   * - LEF, OpenROAD
+     - 469.8 x 93.96 um, 729 signal pins and 2 supply pins, each on its edge and layer
+     - pass
+     - under 1 s
+   * - GDS, KLayout
+     - 469.8 x 93.96 um, a label on a pin shape for each of the 731 pins
+     - pass
+     - 3 s
+   * - Liberty SS, TT, FF, OpenSTA
+     - 116 checks on 49 inputs and 35 outputs at each corner. Input checks match the flat netlist within 0.01 ps
+       (tolerance 1 ps), outputs within 1.14, 1.10 and 0.99 ps (tolerance 3 ps).
+     - pass
+     - 97 to 102 s each
+   * - netlist, SPEF, ``func`` SDC
+     - worst setup -121.67, 99.33, 192.30 ps and hold -9.96, -27.14, -34.68 ps at SS, TT, FF, the sign-off figures
+     - pass
+     - 60 to 61 s each
+   * - netlist, SPEF, ``shift`` SDC
+     - worst setup 4,370.03, 4,402.72, 4,421.14 ps and hold -21.26, -29.18, -34.68 ps, the sign-off figures
+     - pass
+     - 62 to 67 s each
 
-The Makefile builds every view from the routed database. The Liberty view rests on the typical-only macro models,
-so its figures are estimates.
+The whole check took 355 s with two sessions at a time. A copy of the LEF without the pin ``store_data[5]`` and a
+copy of the sign-off report with the ``func`` hold at FF moved by 4 ps each failed it, and so did a views folder
+without its GDS. Every session leaves 1,025 drivers without parasitics, the same in every mode and corner, and the
+check does not judge that count.
 
 Known limits
 ============
 
 * The macro models have typical Liberty only. They are used at every corner with a 10% derate, so every timing,
-  hold and power figure that involves a macro, and the block's Liberty view, is an estimate.
+  hold and power figure that involves a macro is an estimate, and so are the static IR drop, the SRAM clock offset
+  and the block's Liberty views.
 * Credits lost with a reset are restored by software only, as in the recovery sections above. After a network
   reset a counter can still end one above the value written for each message that the reset cut at its source.
 * ``presetn`` alone returns ``NODE_ID`` to 0 while traffic goes on, so messages launched before software writes it
@@ -287,6 +440,11 @@ Known limits
 * An H access to a table or counter may take up to 16 wait cycles.
 * The status counters are 16 bits wide and saturate.
 * Scan shift is the only test mode that is timed. Capture timing is not signed off.
+* The kit's Liberty views give the CLK to GCLK arc of every ICG only under the condition ``ENA + !ENA * SE``. Read
+  as they are in OpenSTA, the scan paths into gated registers are left unconstrained in ``shift`` (the path from
+  ``scan_in[0]`` among them), so the worst ``shift`` hold on the route-2 views reads +24.7 ps at SS instead of
+  -21.3 ps. The sign-off command and the read-back check time the block with copies of the sequential views that
+  drop the condition, and a chip-level timing run must do the same.
 * The block has about 53,200 cells after placement and 73,895 on the routed database (run route-2), taps excluded,
   against the estimate of about 50,000, at the smallest coalescer size of 16 entries. The tree, the repairs and
   about 16,600 hold cells make the difference. The outline was recomputed from the routed area of the first pass,
@@ -296,3 +454,12 @@ Known limits
 * The final database has no ECO. Setup misses by 121.7 ps at SS and hold by up to 34.7 ps (run route-2). The ECO
   stage plans those repairs, but its routing ended with 8,671 violations after the router stopped at a pin without
   an access point, the same pin in a second attempt, so it is not in the default flow.
+* Slew is over the limit of 320 ps on 930 pins at SS (worst 567 ps), 65 at TT and 38 at FF (run route-2). No slew
+  repair runs after placement, so long routed nets keep the drivers that placement chose.
+* 117 of 14,588 register clock pins have a slew over 60 ps at TT (worst 111.1 ps, receive dispatch stage
+  registers, run route-2).
+* The SRAM clock pins reach from 2.9 ps late to 56.4 ps early at FF against the designed 30 to 40 ps early, 29 of
+  41 pins outside (run route-2), because the SRAM stage's taps are shared and each move loads the others.
+
+The design is not signed off. The sign-off run of run route-2 ends in FAIL, and every miss above that carries a
+figure stands in the list of pending items with it.

@@ -1,6 +1,11 @@
 source $::env(FLOW_DIR)/setup.tcl
+source $::env(FLOW_DIR)/scan.tcl
 set ::clock_tree_built 1
 read_stage 5_2_sram_clock
+
+# chains follow the built tree, so that few scan links cross clock branches
+estimate_parasitics -placement
+reorder_scan_chains $build/scan_chains.json $build/scan_chains_cts.json
 
 # timing repair against the built tree
 # The clock nets were repaired with the tree, and the skew stage came after: no clock net

@@ -265,3 +265,274 @@ proc stitch_scan_chains {chain_count map_file} {
     error "stitched $index chains, expected $chain_count"
   }
 }
+
+proc scan_source {net} {
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      error "scan net [$net getName] has no driver"
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      return $inst
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+}
+
+proc instance_center {inst} {
+  set box [$inst getBBox]
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+proc scan_wire_length {insts} {
+  set length 0.0
+  foreach from [lrange $insts 0 end-1] to [lrange $insts 1 end] {
+    lassign [instance_center $from] x0 y0
+    lassign [instance_center $to] x1 y1
+    set length [expr {$length + abs($x1 - $x0) + abs($y1 - $y0)}]
+  }
+  return $length
+}
+
+proc same_leaf_links {flops} {
+  set count 0
+  foreach from [lrange $flops 0 end-1] to [lrange $flops 1 end] {
+    if {[[$from findITerm CLK] getNet] eq [[$to findITerm CLK] getNet]} {
+      incr count
+    }
+  }
+  return $count
+}
+
+# clock nets from the tree root down to a leaf net
+proc clock_path {net} {
+  set path [list $net]
+  while 1 {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} {
+      return $path
+    }
+    set inst [$driver getInst]
+    switch -glob [[$inst getMaster] getName] {
+      ICG* {set pin CLK}
+      BUF* - INV* - CKINV* - HB* {set pin A}
+      default {return $path}
+    }
+    set net [[$inst findITerm $pin] getNet]
+    set path [linsert $path 0 $net]
+  }
+}
+
+proc nearest_flop {position insts} {
+  set best inf
+  foreach inst $insts {
+    lassign [instance_center $inst] x y
+    set distance [expr {abs($x - [lindex $position 0]) + abs($y - [lindex $position 1])}]
+    if {$distance < $best} {
+      set best $distance
+      set nearest $inst
+    }
+  }
+  return [list $nearest $best]
+}
+
+# The subtrees below a clock net follow one another, so that few links span a branch point
+# high in the tree, where the divergent path adds most OCV. Siblings go from the latest
+# arrival to the earliest, and those within 5 ps of the latest left are taken nearest first,
+# because clock to QN of SDFHx1 (about 30 ps at FF) covers that much reversed skew.
+proc order_clock_subtree {groups paths latest position depth} {
+  set tolerance 5.0
+  set children {}
+  dict for {net members} $groups {
+    dict lappend children [lindex [dict get $paths $net] $depth] $net
+  }
+  if {[dict size $children] == 1} {
+    set net [lindex [dict keys $groups] 0]
+    if {[dict size $groups] > 1 || $depth < [llength [dict get $paths $net]]} {
+      return [order_clock_subtree $groups $paths $latest $position [expr {$depth + 1}]]
+    }
+
+    # nearest neighbour inside a leaf group
+    set members [dict get $groups $net]
+    set order {}
+    while {$members ne {}} {
+      set current [lindex [nearest_flop $position $members] 0]
+      lappend order $current
+      set members [lsearch -all -inline -not -exact $members $current]
+      set position [instance_center $current]
+    }
+    return [list $order $position]
+  }
+
+  set arrivals {}
+  dict for {child nets} $children {
+    dict set arrivals $child [tcl::mathfunc::max {*}[lmap net $nets {dict get $latest $net}]]
+  }
+  set order {}
+  while {[dict size $children]} {
+    set limit [expr {[tcl::mathfunc::max {*}[dict values $arrivals]] - $tolerance}]
+    set best inf
+    dict for {child nets} $children {
+      if {[dict get $arrivals $child] < $limit} {
+        continue
+      }
+      set insts [concat {*}[lmap net $nets {dict get $groups $net}]]
+      set distance [lindex [nearest_flop $position $insts] 1]
+      if {$distance < $best} {
+        set best $distance
+        set chosen $child
+      }
+    }
+    set subset [dict filter $groups script {net members} {expr {$net in [dict get $children $chosen]}}]
+    lassign [order_clock_subtree $subset $paths $latest $position [expr {$depth + 1}]] part position
+    lappend order {*}$part
+    dict unset children $chosen
+    dict unset arrivals $chosen
+  }
+  return [list $order $position]
+}
+
+# Placement order puts neighbours in a chain on different clock branches, whose skew and OCV
+# in shift exceed clock to QN. Each chain is ordered again along its built tree, with the
+# same flops and ports.
+proc reorder_scan_chains {map_in map_out} {
+  package require json
+  set block [ord::get_db_block]
+  set file [open $map_in]
+  set map [json::json2dict [read $file]]
+  close $file
+
+  # The early rise arrival at each clock pin orders the branches. With SS and FF loaded it
+  # is the arrival at FF, the corner of the worst shift hold.
+  set scan_flops {}
+  foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      dict set scan_flops [plain_name $inst] $inst
+    }
+  }
+  set arrivals {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name =~ SDFH*"] -filter "lib_pin_name == CLK"] {
+    set arrival [get_property $pin arrival_min_rise]
+    if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
+      error "no clock arrival at [get_full_name $pin]"
+    }
+    dict set arrivals [string map {\\ {}} [file dirname [get_full_name $pin]]] $arrival
+  }
+
+  set links 0
+  set leaf_before 0
+  set leaf_after 0
+  set length_before 0.0
+  set length_after 0.0
+  set removed 0
+  set chains {}
+  set edits {}
+  foreach chain [dict get $map chains] {
+    set index [dict get $chain chain]
+    regexp {\[([0-9]+)\]} [dict get $chain scan_in] -> in_bit
+    regexp {\[([0-9]+)\]} [dict get $chain scan_out] -> out_bit
+    set in_gate [$block findInst scan_in_gate_$in_bit]
+    set out_gate [$block findInst scan_out_gate_$out_bit]
+    if {$in_gate eq "NULL" || $out_gate eq "NULL"} {
+      error "chain $index: no scan_in_gate_$in_bit or scan_out_gate_$out_bit"
+    }
+    set flops {}
+    foreach name [dict get $chain flops] {
+      if {![dict exists $scan_flops $name]} {
+        error "chain $index: $name is no scan flop of the database"
+      }
+      lappend flops [dict get $scan_flops $name]
+    }
+    if {[llength $flops] != [dict get $chain length]} {
+      error "chain $index: length [dict get $chain length] with [llength $flops] flops"
+    }
+
+    # database against the map
+    set previous $in_gate
+    foreach inst $flops {
+      if {[scan_source [[$inst findITerm SI] getNet]] ne $previous} {
+        error "chain $index: [$inst getName] does not follow [$previous getName] in the database"
+      }
+      set previous $inst
+    }
+    if {[scan_source [[$out_gate findITerm A] getNet]] ne $previous} {
+      error "chain $index: scan_out_gate_$out_bit does not follow [$previous getName] in the database"
+    }
+    incr links [expr {[llength $flops] - 1}]
+    incr leaf_before [same_leaf_links $flops]
+    set length_before [expr {$length_before + [scan_wire_length [list $in_gate {*}$flops $out_gate]]}]
+
+    # groups by leaf net, each with its path from the tree root
+    set groups {}
+    set latest {}
+    set paths {}
+    foreach inst $flops {
+      set net [[$inst findITerm CLK] getNet]
+      dict lappend groups $net $inst
+      set arrival [dict get $arrivals [plain_name $inst]]
+      if {![dict exists $latest $net] || $arrival > [dict get $latest $net]} {
+        dict set latest $net $arrival
+      }
+      if {![dict exists $paths $net]} {
+        dict set paths $net [clock_path $net]
+      }
+    }
+    set order [lindex [order_clock_subtree $groups $paths $latest [instance_center $in_gate] 0] 0]
+    incr leaf_after [same_leaf_links $order]
+    set length_after [expr {$length_after + [scan_wire_length [list $in_gate {*}$order $out_gate]]}]
+
+    set names [lmap inst $order {string cat \" [string map {\\ {} \" \\\"} [$inst getName]] \"}]
+    lappend chains "    \{\"chain\": $index, \"domain\": \"[dict get $chain domain]\",\
+      \"scan_in\": \"[dict get $chain scan_in]\", \"scan_out\": \"[dict get $chain scan_out]\",\
+      \"length\": [llength $order],\n     \"flops\": \[[join $names {, }]\]\}"
+    lappend edits [list $in_gate $out_gate $flops $order]
+  }
+
+  # Scan inputs move and functional pins stay, and no chain is edited before every chain
+  # has matched the map. A buffer left without a load served an old link alone, since
+  # every scan input of the chain has been taken off first.
+  foreach edit $edits {
+    lassign $edit in_gate out_gate flops order
+    set old_nets {}
+    foreach iterm [concat [lmap inst $flops {$inst findITerm SI}] [list [$out_gate findITerm A]]] {
+      lappend old_nets [[$iterm getNet] getName]
+      $iterm disconnect
+    }
+    foreach name [lsort -unique $old_nets] {
+      set net [$block findNet $name]
+      while {$net ne "NULL" && [$net getBTerms] eq {}} {
+        set loads 0
+        foreach iterm [$net getITerms] {
+          incr loads [$iterm isInputSignal]
+        }
+        set driver [$net getFirstOutput]
+        if {$loads || $driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} {
+          break
+        }
+        set buffer [$driver getInst]
+        set input [[$buffer findITerm A] getNet]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $net
+        incr removed
+        set net $input
+      }
+    }
+    set previous [[$in_gate findITerm Y] getNet]
+    foreach inst $order {
+      [$inst findITerm SI] connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    [$out_gate findITerm A] connect $previous
+  }
+
+  set file [open $map_out w]
+  puts $file "\{\n  \"inverting\": [expr {[dict get $map inverting] ? "true" : "false"}],\n  \"chains\": \["
+  puts $file [join $chains ",\n"]
+  puts $file "  \]\n\}"
+  close $file
+  puts [format "scan reorder: %d chains, %d links, %d within a leaf net before and %d after,\
+    scan wire %.0f um before and %.0f um after, %d buffers removed" [llength $chains] $links \
+    $leaf_before $leaf_after $length_before $length_after $removed]
+}

@@ -101,8 +101,10 @@ proc report_clock_slack {corner file} {
 proc set_parasitic_estimates {} {
   global platform
   source $platform/setRC.tcl
-  # clock nets are routed high, and M5 has 19 mohm/um against the platform's 51
-  set_wire_rc -clock -layer M5
+  # Per um of Steiner length on the extracted route-2 database (run calibration-1): signal
+  # wires carry detours and vias, and clock leaves run low on M2 to M4, not on M5.
+  set_wire_rc -signal -resistance 5.32E-02 -capacitance 2.09E-01
+  set_wire_rc -clock -resistance 3.30E-02 -capacitance 1.81E-01
 }
 
 proc read_stage {name {sdc ""}} {

@@ -2,15 +2,31 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 read_stage 5_1_skew
 
-# The SRAM clock offset is designed at FF, where hold at the macro inputs binds: 30 to 40 ps
-# ahead of the mean CLK_CORE register arrival, nominal. This session loads FF alone, because
-# with both corners loaded the arrivals of a pin would be the slow ones.
+# The SRAM clock offset is set at FF, ahead of the mean CLK_CORE register arrival, inside the
+# window of each macro group that the specification derives, less 5 ps on each side. The
+# credit banks' window at FF is kept low, because setup into them at SS allows no more than
+# 34 ps there, and SS offsets ran up to 2.5 times the FF ones. This session loads FF alone, because with both corners
+# loaded the arrivals of a pin would be the slow ones.
 if {$corners ne "FF"} {
   error "the SRAM clock stage needs FLOW_CORNERS=FF, not $corners"
 }
-set offset_low 30.0
-set offset_high 40.0
-set offset_target 35.0
+set offset_windows {
+  credit_stage {0.0 15.0 8.0}
+  slot_buffer {44.0 99.0 55.0}
+  staging_queue {15.0 140.0 40.0}
+  receive_buffer {51.0 200.0 62.0}
+  handler_table {37.0 177.0 52.0}
+}
+
+proc offset_window {macro} {
+  global offset_windows
+  dict for {group window} $offset_windows {
+    if {[string first u_$group. [$macro getName]] >= 0} {
+      return $window
+    }
+  }
+  error "no SRAM clock offset window for [$macro getName]"
+}
 
 set_cmd_units -time ps -capacitance fF
 set block [ord::get_db_block]
@@ -94,8 +110,8 @@ set masters {BUFx12f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx4_ASAP
 set first_master 3
 set guess 15.0
 
-proc choose_tap {x y guess} {
-  global taps mean offset_target reach dbu
+proc choose_tap {x y guess offset_target} {
+  global taps mean reach dbu
   set best {}
   set best_score inf
   foreach tap $taps {
@@ -117,7 +133,7 @@ set index 0
 set hung {}
 dict for {macro pins} $macros {
   lassign [[lindex $pins 0] getAvgXY] found x y
-  set tap [choose_tap $x $y $guess]
+  set tap [choose_tap $x $y $guess [lindex [offset_window $macro] 2]]
   if {$tap eq {}} {
     error "no CLK_CORE tree net within reach of [$macro getName]"
   }
@@ -149,6 +165,7 @@ for {set round 1} {$round <= 12} {incr round} {
     }
     set offset [expr {$mean - $end}]
     dict set hung $macro offset $offset
+    lassign [offset_window $macro] offset_low offset_high offset_target
     if {$offset >= $offset_low && $offset <= $offset_high} {
       continue
     }
@@ -158,7 +175,7 @@ for {set round 1} {$round <= 12} {incr round} {
     set tap [dict get $entry tap]
     set delay [expr {$end - [lindex [lsearch -inline -index 0 $taps $tap] 1]}]
     lassign [[lindex [dict get $macros $macro] 0] getAvgXY] found x y
-    set better [choose_tap $x $y $delay]
+    set better [choose_tap $x $y $delay $offset_target]
     if {$better ne $tap && $round <= 6} {
       set input [[dict get $entry buffer] findITerm A]
       $input disconnect
@@ -187,13 +204,14 @@ for {set round 1} {$round <= 12} {incr round} {
 set missed 0
 dict for {macro entry} $hung {
   set offset [dict get $entry offset]
+  lassign [offset_window $macro] offset_low offset_high
   puts [format "SRAM %-60s tap %-32s %-20s offset %5.1f ps" [$macro getName] [[dict get $entry tap] getName] \
     [lindex $masters [dict get $entry master]] $offset]
   if {$offset < $offset_low || $offset > $offset_high} {
     incr missed
   }
 }
-puts "SRAM clocks outside $offset_low to $offset_high ps at placement: $missed"
+puts "SRAM clocks outside their windows at placement: $missed"
 
 detailed_placement
 check_placement -verbose
@@ -206,10 +224,11 @@ dict for {macro entry} $hung {
     set end [expr {max($end, [arrival [$macro getName]/[[$iterm getMTerm] getName]])}]
   }
   set offset [expr {$mean - $end}]
+  lassign [offset_window $macro] offset_low offset_high
   if {$offset < $offset_low || $offset > $offset_high} {
     incr missed
   }
   puts [format "SRAM %-60s offset after legalization %5.1f ps" [$macro getName] $offset]
 }
-puts "SRAM clocks outside $offset_low to $offset_high ps after legalization: $missed"
+puts "SRAM clocks outside their windows after legalization: $missed"
 write_stage 5_2_sram_clock

@@ -12,8 +12,17 @@ TREE_CLOCKS = ["CLK_CORE", "CLK_NET", "PCLK"]
 SKEW_PS = 80.0
 INSERTION_PS = 350.0
 OFFSET_CLOCK = "CLK_CORE"
-OFFSET_CORNER = "FF"
-OFFSET_PS = (30.0, 40.0)
+
+# SRAM clock offset windows by macro group and corner, ps ahead of the register mean. Hold at the
+# macro inputs sets the FF lower bound, hold at the registers that take the macro outputs the FF
+# upper one, setup into the macros the SS upper one and setup out of them the SS lower one.
+OFFSET_WINDOWS = {
+    "credit_stage": {"FF": (0.0, 210.0), "SS": (-5.0, 34.0)},
+    "slot_buffer": {"FF": (39.0, 104.0), "SS": (-891.0, 204.0)},
+    "staging_queue": {"FF": (10.0, 145.0), "SS": (-666.0, 694.0)},
+    "receive_buffer": {"FF": (46.0, 205.0), "SS": (-162.0, 353.0)},
+    "handler_table": {"FF": (32.0, 182.0), "SS": (-290.0, 358.0)},
+}
 
 SCRIPT = """
 set_cmd_units -time ps -capacitance fF
@@ -86,10 +95,22 @@ def report(args):
             early, late = offsets[-1], offsets[0]
             print(f"{corner:6} {'SRAM':9} {len(offsets):6d} offset ahead of the {OFFSET_CLOCK} register mean: "
                   f"{late[0]:.1f} to {early[0]:.1f} ps")
-            if corner == OFFSET_CORNER:
-                for offset, pin in offsets:
-                    if not OFFSET_PS[0] <= offset <= OFFSET_PS[1]:
-                        failures.append(f"{corner} SRAM clock {pin}: {offset:.1f} ps ahead, outside {OFFSET_PS[0]:g} to {OFFSET_PS[1]:g}")
+        groups = {}
+        for offset, pin in offsets:
+            group = next((name for name in OFFSET_WINDOWS if f"u_{name}." in session.plain(pin)), None)
+            if group is None:
+                failures.append(f"{corner} SRAM clock {pin}: no offset window for its macro")
+            else:
+                groups.setdefault(group, []).append((offset, pin))
+        for group, found in groups.items():
+            window = OFFSET_WINDOWS[group].get(corner)
+            bounds = f"window {window[0]:g} to {window[1]:g} ps" if window else "no window"
+            print(f"{corner:6} {'SRAM':9} {len(found):6d} {group}: {found[0][0]:.1f} to {found[-1][0]:.1f} ps, {bounds}")
+            if not window:
+                continue
+            for offset, pin in found:
+                if not window[0] <= offset <= window[1]:
+                    failures.append(f"{corner} SRAM clock {pin}: {offset:.1f} ps ahead, outside {window[0]:g} to {window[1]:g}")
         others = [pin for clocks, pin, _ in macros if OFFSET_CLOCK not in clocks]
         if others:
             failures.append(f"{corner}: SRAM clock pins off {OFFSET_CLOCK}: {', '.join(others[:3])}")

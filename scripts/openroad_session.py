@@ -63,6 +63,11 @@ foreach net [[ord::get_db_block] getNets] {{
 if {{$routed}} {{
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file {{{rules}}}
+  # the extraction reaches the timer only through a SPEF: without the round trip every wire reads 0 fF
+  close [file tempfile spef_file /tmp/extracted.spef]
+  write_spef $spef_file
+  read_spef $spef_file
+  file delete $spef_file
   puts "PARASITICS\\textracted"
 }} else {{
   source {{{PLATFORM / 'setRC.tcl'}}}

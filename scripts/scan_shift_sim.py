@@ -224,7 +224,7 @@ def report(args):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--odb", default="build/flow/7_final.odb")
-    parser.add_argument("--chains", default="build/flow/scan_chains.json")
+    parser.add_argument("--chains", default="build/flow/scan_chains_cts.json")
     parser.add_argument("--top", default="rosario_ami")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--out", default="build/signoff_work/scan_shift_sim")
