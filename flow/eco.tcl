@@ -34,6 +34,58 @@ set_global_routing_layer_adjustment $min_routing_layer-M5 0.25
 set_global_routing_layer_adjustment M6-$max_routing_layer 0.15
 global_route -start_incremental
 
+# Clock leaves whose routed wire leaves a register clock pin over 50 ps (the limit is 60 ps at
+# TT) get a second driver beside their far half. The slew of these leaves is built in wires
+# that the router took on M2 to M4 and around congested rows, which no placement estimate
+# shows (run cts-4), so they are found here on the extracted route.
+set_cmd_units -time ps -capacitance fF
+set slow_leaves {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
+    continue
+  }
+  set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+  if {$slew > 50.0} {
+    dict set slow_leaves [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+  }
+}
+set leaf_index 0
+foreach net [dict keys $slow_leaves] {
+  set driver [[$net getFirstOutput] getInst]
+  set input [[$driver findITerm A] getNet]
+  if {![string match BUF* [[$driver getMaster] getName]] || $input eq "NULL"} {
+    puts "ECO: clock leaf [$net getName] is driven by [[$driver getMaster] getName], left as it is"
+    continue
+  }
+  lassign [[$driver findITerm Y] getAvgXY] found x0 y0
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y [expr {abs($x - $x0) + abs($y - $y0)}]]
+    }
+  }
+  set far [lrange [lsort -real -index 3 $sinks] [expr {[llength $sinks] / 2}] end]
+  set copy [odb::dbInst_create $block [$driver getMaster] leaf_driver_$leaf_index]
+  set copy_net [odb::dbNet_create $block leaf_net_$leaf_index]
+  $copy_net setSigType CLOCK
+  [$copy findITerm A] connect $input
+  [$copy findITerm Y] connect $copy_net
+  set x_sum 0
+  set y_sum 0
+  foreach sink $far {
+    lassign $sink iterm x y
+    $iterm disconnect
+    $iterm connect $copy_net
+    incr x_sum $x
+    incr y_sum $y
+  }
+  $copy setLocation [expr {$x_sum / [llength $far]}] [expr {$y_sum / [llength $far]}]
+  $copy setPlacementStatus PLACED
+  incr leaf_index
+}
+puts "ECO: $leaf_index clock leaves split for slew"
+
 # Delay cells from the plans of each mode and corner: a pin takes its longest chain, cut
 # to what its setup slack allows at SS.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
