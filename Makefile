@@ -52,9 +52,9 @@ $(STAMPS)/clock_skew: $(FLOW_BUILD)/5_1_tree.odb FORCE
 $(STAMPS)/sram_clock: $(FLOW_BUILD)/5_1_skew.odb FORCE
 	$(call stamp,$< flow/sram_clock.tcl $(COMMON))
 $(STAMPS)/cts_repair: $(FLOW_BUILD)/5_2_sram_clock.odb FORCE
-	$(call stamp,$< $(FLOW_BUILD)/scan_chains.json flow/cts_repair.tcl flow/scan.tcl $(COMMON) $(SHIFT_SDC))
+	$(call stamp,$< $(FLOW_BUILD)/scan_chains.json flow/cts_repair.tcl flow/scan.tcl $(COMMON))
 $(STAMPS)/route: $(FLOW_BUILD)/5_cts.odb FORCE
-	$(call stamp,$< flow/route.tcl $(COMMON) $(SHIFT_SDC),$(ROUTE_ITERATIONS))
+	$(call stamp,$< flow/route.tcl $(COMMON),$(ROUTE_ITERATIONS))
 $(STAMPS)/extract: $(FLOW_BUILD)/6_route.odb FORCE
 	$(call stamp,$< flow/extract.tcl $(COMMON))
 $(STAMPS)/eco_plan: $(FLOW_BUILD)/6_route.spef FORCE

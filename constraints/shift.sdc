@@ -10,11 +10,12 @@ set_case_analysis 1 [get_ports scan_en]
 # tree roots
 # The clock mux of a tree is the one cell near both its functional clock port and scan_clk. It is found by its
 # connections, so the names that synthesis gives it do not matter. The muxes sit at their own clock pins, so
-# scan_clk reaches them through a chain of repair buffers.
+# scan_clk reaches them through a chain of repair buffers, and the tree stage's wire repair can put up to three
+# buffers between a functional clock port and its mux (pclk in run signoff-1).
 proc tree_root {port} {
   set test [get_fanout -from [get_ports scan_clk] -flat -only_cells -levels 16 -trace_arcs all]
   set found {}
-  foreach cell [get_fanout -from [get_ports $port] -flat -only_cells -levels 3 -trace_arcs all] {
+  foreach cell [get_fanout -from [get_ports $port] -flat -only_cells -levels 8 -trace_arcs all] {
     if {[string match AO22* [get_property $cell ref_name]] && [lsearch -exact $test $cell] >= 0} {
       lappend found $cell
     }

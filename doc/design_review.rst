@@ -187,3 +187,71 @@ Second round
      - The bank is the XOR of the five bit pairs of the node.
      - ``workload`` run, step 2 (one-word messages to nodes with a stride of four), measuring
        ``launches_per_cycle``. ``credit`` run, step 7 (launches to one bank with its credits waiting).
+
+Closure
+=======
+
+The routed records of run route-2 were read for the causes of its sign-off misses, and gave C1 to C7. Each names
+the runs that measured its cause and the effect of its fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - C1
+     - CLK_CORE setup read +14.7 ps at placement, -131.1 ps at global route and -121.7 ps extracted, and the insertion
+       delay 428 ps at placement. Repair before routing therefore worked on other paths than the ones that failed.
+     - serious
+     - Signal and clock wire estimates set per um of Steiner length from the extraction of route-2. The project's
+       own extraction in its scripts now reaches the timer through a SPEF, since without it every wire read 0 fF and
+       the skew and insertion of route-2 had been read without wire parasitics. Global route stays the basis of the
+       last repair before detailed routing.
+     - Run calibration-1 (worst 100 endpoints, mean error 124.7 ps before and 17.9 ps after, insertion by estimate
+       against extraction). Run cts-5 for the global-route reading. Run signoff-1 for the routed result.
+   * - C2
+     - 36 endpoints failed setup at SS by up to 121.7 ps, read as a long slot read word into the staging side.
+     - serious
+     - The split shows 117.5 ps of clock skew on the worst path (the select register on the ungated tree behind six
+       delay buffers, the capture register behind the staging gate) and no failing path from a macro. The other long
+       spans pass at the calibrated estimate. No RTL change was made, and the ECO repairs what is left on the routed
+       database.
+     - Run calibration-1 (split of the failing groups and the long spans). Run signoff-1.
+   * - C3
+     - Shift took 1,044 of 1,174 um2 of hold cells, one delay cell for nearly every scan link, because the chains
+       were stitched in placement order before the tree existed.
+     - serious
+     - Each chain is ordered again along the built tree before the repair after the tree, within leaf nets and from
+       later to earlier branches. The scan shift simulation runs on the reordered chains.
+     - Run cts-5 (hold cells after the tree 983.9 to 237.9 um2, shift 913.9 to 77.0 um2). Run signoff-1 for the
+       routed hold-repair report by mode and domain.
+   * - C4
+     - The ECO on the routed database stopped twice at DRT-1231 on a scan enable pin whose row it had not changed,
+       then ended with 8,671 router violations, so the final database carried no repair.
+     - serious
+     - The ECO takes every routed wire off after the incremental global route and routes the whole block again from
+       the guides. It is a stage of ``make signoff`` and the final database is the repaired one.
+     - Run signoff-1.
+   * - C5
+     - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
+     - moderate
+     - ``repair_design`` runs after the tree, on global-route parasitics and in the ECO on extracted parasitics.
+     - Run signoff-1.
+   * - C6
+     - 117 register clock pins were over 60 ps of slew at TT, on 16 leaf nets that the router took on M2 to M4 with
+       detours, all driven by BUFx16f.
+     - moderate
+     - Three tree trials at placement did not meet the limit at an acceptable cost. The ECO gives each leaf with a
+       register clock pin over 50 ps on the extracted route a copy of its driver beside its far half.
+     - Run cts-4. Run signoff-1.
+   * - C7
+     - The SRAM clock offset window had a derived lower bound only, while an earlier macro clock takes setup time
+       from paths into the macros.
+     - moderate
+     - Both bounds derived by macro group and corner in the specification, section SRAM clock offset. The clock
+       tree report checks those windows, and the SRAM clock stage aims inside them.
+     - The specification's derivation from route-2. Run signoff-1 for the clock tree report.
