@@ -132,10 +132,16 @@ dict for {name entry} $chains {
 puts "ECO plans: [dict size $chains] pins, [insert_hold_cells $edits hold_eco] delay cells, $cut cut for setup"
 
 # slew and capacitance on extracted parasitics, then hold and setup in func
+# Case analysis holds scan_en and test_mode at 0, so the scan links from the scan_in gates and
+# the test_mode nets read as constants, and repair would leave them alone: the reordered chains
+# start up to 400 um from their gates (run signoff-1, 824 ps of slew at a first scan input).
+unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
-repair_hold_at_pins 5 10 "" hold_eco_func 2
-repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+# margins from the full reroute of run signoff-1, which moved setup by 16 ps and hold by 15 ps
+repair_hold_at_pins 15 15 "" hold_eco_func 2
+repair_timing -hold -hold_margin 15 -max_buffer_percent 5
+repair_timing -setup -setup_margin 15 -skip_buffer_removal -skip_gate_cloning
 set_dont_use_cells
 
 # Only new and resized cells are legalized: every other cell is locked where it was routed.

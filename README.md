@@ -60,8 +60,8 @@ the ASAP7 platform of OpenROAD-flow-scripts in place from `$FLOW_HOME/platforms/
 | `make ci` | the landing checks, run by `.ci/run`: lock, design, bench, coverage and mutants in `signoff`, the flow through placement, the floorplan and scan check, `signoff run --early` on the placed database, and the bad-input runs of the own checks (`make check-scripts`) |
 | `make bench` | all testbench runs in Verilator |
 | `make model` | the two Murphi models of the credit protocol |
-| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow stage by stage, into `build/flow`; the clock tree is built in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner and routes the changes, and `make final ECO=1` takes it into the final database |
-| `make signoff` | every stage to GDS and the hand-off views, then the full `signoff` run and the project's own checks |
+| `make place`, `make cts`, `make route`, `make eco`, `make final`, `make gds`, `make views` | the flow stage by stage, into `build/flow`; the clock tree is built in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner, repairs slew, hold and setup, splits slow clock leaves and routes the block again from its guides, and the final stage takes its database |
+| `make signoff` | every stage to GDS and the hand-off views, then the full `signoff` run (recorded in runs/signoff.csv), the read-back of every view (`make views-check`) and the project's own checks, with the hold-repair report in `build/flow/hold_repair.txt` |
 
 The test command is `make ci`.
 
