@@ -167,3 +167,11 @@ session, and were not read back.
 
 Slew over 320 ps at SS remains on 930 pins, because no slew repair runs after placement. The clock slew misses are
 on register clock pins of the receive dispatch stage. Neither was analysed further in this run.
+
+Correction
+----------
+
+The skew, insertion and SRAM offset figures above came from the clock tree report's own extraction, which did not
+reach the timer: without a SPEF round trip every wire read 0 fF. Read again with the extracted parasitics of this
+run (run calibration-1), CLK_CORE skew is 95.1, 86.5 and 82.5 ps at SS, TT and FF and insertion 437.1 ps at SS,
+all over their limits. The report now writes and reads a SPEF.

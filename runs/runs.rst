@@ -98,6 +98,35 @@ them, so a dash means that stage was not reached.
      - 0 at global route
      - 0 router violations; deck and LVS pass
      - 11,706 um2
+   * - cts-4
+     - three clock tree trials for leaf slew on the route-2 placement
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - cts-5
+     - scan chains along the tree, calibrated estimates, through global route
+     - -37.7 ps (global route)
+     - \-
+     - \-
+     - -7.0 ps (func, FF, global route)
+     - 0 at global route
+     - \-
+     - 11,424 um2 after the tree
+   * - signoff-1
+     - ``make signoff`` from a clean checkout: routed, ECO with full reroute, filled, GDS, views read back, full
+       sign-off
+     - -15.8 ps (extracted, 1 endpoint)
+     - -0.02 ns
+     - +2.7 ps (extracted)
+     - -9.7 ps (func and shift, FF, 2 endpoints)
+     - 0 at global route
+     - 0 router violations; deck and LVS pass
+     - 11,611 um2
 
-Each run named here has a record of its own in this folder. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of route-2.
+Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
+against the extraction of route-2. function-1 and function-2 record the function checks
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of the last full run.

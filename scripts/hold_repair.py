@@ -34,7 +34,13 @@ foreach cell [get_cells *] {
   puts "HOLD\t$name\t[get_property $cell ref_name]"
   foreach pin [get_pins -of_objects $cell] {
     if {[get_property $pin direction] ne "output"} continue
-    foreach end [get_fanout -from $pin -endpoints_only -flat] {
+    # a cell on a net that the case analysis holds constant (the first link of a chain behind its
+    # scan_in gate in func) has no timing fanout, so its endpoints are found through every arc
+    set ends [get_fanout -from $pin -endpoints_only -flat]
+    if {$ends eq ""} {
+      set ends [get_fanout -from $pin -endpoints_only -flat -trace_arcs all]
+    }
+    foreach end $ends {
       if {[$end is_top_level_port]} {
         puts "END\t$name\tport\t[get_full_name $end]\t"
       } else {

@@ -10,44 +10,46 @@ level in ASAP7 with 23 SRAM macros, CLK_CORE at 800 MHz, CLK_NET at 1 GHz, PCLK 
 
 ![Routed layout](runs/route_layout.png)
 
-The design is **not signed off**. The second full pass (run route-2) took the frozen RTL to a routed database
-at the outline recomputed from the first pass, 469.8 x 93.96 um, with no router violation, and the full `signoff`
-run on it passes every item of bench, coverage, mutants, equivalence, gate-level simulation, crossings, power, IR
-drop, routing, DRC and LVS (several of these checks failed in that run only on pending rows left from run route-1,
-which were then removed). It misses setup at SS by 121.7 ps, hold at every corner by up to 34.7 ps, slew on 930 pins at SS and
-clock slew on 117 register clock pins at TT, and the project's own checks miss the SRAM clock offset window and
-the hold-repair budget by 3.6 um2. Each miss stands in signoff/pending with its figure and cause, and the runs are
-recorded in runs/. The ECO stage that repairs the timing misses on the routed database (`make eco`) is written, but
-in both attempts the router stopped at a pin without an access point, and the first ended with router violations,
-so the final stage takes it only with `ECO=1`. Figures that rest on the typical-only SRAM views carry a 10% derate
-and are estimates. Departures from the specification's general rules and the known weaknesses are listed in the
-integration notes, section Known limits.
+The design is **not signed off**. The first run of `make signoff` from a clean checkout (run signoff-1, checkout
+at commit c333459 when it ended) took the frozen RTL through every stage, the ECO on the routed database and the
+views to the full `signoff` run. It passes every item of bench, coverage, mutants, equivalence, gate-level
+simulation, crossings, clocks (clock slew 44.5 ps worst at TT, port skew), power, IR drop, routing, DRC and LVS, and
+every view reads back with the sign-off's figures. It misses setup at SS by 15.8 ps on one endpoint, hold at FF by
+9.7 ps on two endpoints, and slew on 25 pins at SS. The project's clock tree report misses register skew (208.0 ps
+at SS against 80) and insertion delay (556.3 ps at SS against 350), which the tree's gated branches set; the
+figures of run route-2 had been read without wire parasitics and are corrected in its record. Each miss stands in
+signoff/pending with its figure and cause, and the runs are recorded in runs/. Figures that rest on the
+typical-only SRAM views carry a 10% derate and are estimates. Departures from the specification's general rules and
+the known weaknesses are listed in the integration notes, section Known limits. Release 1.0 has not been made.
 
 RTL freeze: the RTL in rtl/ is frozen at commit 1e12709. A later RTL change needs a reason from a report, a review
-or a failing test, and is listed here with it.
+or a failing test, and is listed here with it. None has been made.
 
 ## Targets and results
 
+Figures from run signoff-1 unless the row says otherwise.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0 | bench `test=workload`, run `route-2` |
+| store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0 | bench `test=workload`, run `signoff-1` |
 | launch to flit port latency | 16.25 ns | 11.675 ns worst over 12 clock phases | bench `test=link`, run `function-2` |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 11 runs pass, 99.8% and 99.6%, 100% and 95% | run `route-2` |
-| gate-level simulation of the bench, synthesized and final netlists | pass | pass, 11 runs from four start states | run `route-2` |
-| equivalence of RTL and netlists | pass | pass (4 of 47,471 compare points on random cycles) | run `route-2` |
-| setup, both modes, SS, TT, FF, routed | 0 ps | -121.7 ps in `func` at SS, 36 endpoints (open); TT +99.3 ps, FF +192.3 ps | run `route-2` |
-| hold, both modes, SS, TT, FF, routed | 0 ps | `func` -10.0, -27.1, -34.7 ps, `shift` -21.3, -29.2, -34.7 ps at SS, TT, FF (open) | run `route-2` |
-| slew, capacitance, port buffers | Liberty and SDC limits | slew over on 930 pins at SS (worst 567 ps, open); capacitance and port buffers pass | run `route-2` |
-| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 79.3, 59.4, 47.7 ps, CLK_NET 52.1, 40.6, 33.6 ps at SS, TT, FF | run `route-2` |
-| insertion delay | 350 ps | 308.9 ps at SS | run `route-2` |
-| port skew and clock slew | sign-off limits | port skew passes; 117 clock pins over 60 ps at TT (open) | run `route-2` |
-| SRAM clock offset at FF | 30 to 40 ps early | 2.9 ps late to 56.4 ps early, 29 of 41 pins outside (open) | run `route-2` |
-| hold-repair area | 10% of standard-cell area | 10.03% (1,174.2 um2, open) | run `route-2` |
-| SLVT share | 25% of cells | 0.63% | run `route-2` |
-| utilization on the routed database | 52% at 5:1 | 51.86% | run `route-2` |
-| scan shift through every chain, four-state reset | no mismatch, no unknown output | pass, pass | run `route-2` |
-| power, static IR drop | 3% per rail | 156.6 mW at TT on the workload; 1.19% VDD, 1.21% VSS | run `route-2` |
-| DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `route-2` |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 11 runs pass, 99.8% and 99.6%, 100% and 95% (one control survivor) | run `signoff-1` |
+| gate-level simulation of the bench, synthesized and final netlists | pass | pass, 11 runs from four start states | run `signoff-1` |
+| equivalence of RTL and netlists | pass | pass (4 of 47,471 compare points on random cycles) | run `signoff-1` |
+| setup, both modes, SS, TT, FF, routed | 0 ps | `func` -15.8 ps at SS on 1 endpoint (open), +125.3, +192.3 ps; `shift` +4,344.7, +4,381.7, +4,403.2 ps | run `signoff-1` |
+| hold, both modes, SS, TT, FF, routed | 0 ps | +8.1, +0.5 ps at SS, TT; -9.7 ps at FF on 2 endpoints in both modes (open) | run `signoff-1` |
+| slew, capacitance, port buffers | Liberty and SDC limits | slew over on 25, 19, 27 pins at SS, TT, FF (worst 824 ps, open); capacitance and port buffers pass | run `signoff-1` |
+| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 208.0, 168.0, 148.0 ps (open), CLK_NET 63.9, 56.4, 52.3 ps at SS, TT, FF | run `signoff-1` |
+| insertion delay | 350 ps | CLK_CORE 556.3 ps, PCLK 351.2 ps at SS (open) | run `signoff-1` |
+| port skew and clock slew | sign-off limits | pass; clock slew 44.5 ps worst at TT | run `signoff-1` |
+| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; credit bank 3 at -8.1 ps at SS against -5 to 34 (open) | run `signoff-1` |
+| hold-repair area | 10% of standard-cell area | 3.12% (361.9 um2; func 279.6, shift 89.3 um2) | run `signoff-1`, script read again after its fix |
+| SLVT share | 25% of cells | 1.12% | run `signoff-1` |
+| utilization on the routed database | 52% at 5:1 | 51.64%, die 469.8 x 93.96 um (44,142 um2), 65,387 placed cells | run `signoff-1` |
+| scan shift through every chain, four-state reset | no mismatch, no unknown output | pass, pass | run `signoff-1` |
+| power, static IR drop | 3% per rail | 158.0 mW at TT on the workload; 1.38% | run `signoff-1` |
+| DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `signoff-1` |
+| hand-off views read back | every view | pass (LEF, GDS, Liberty within 1.2 ps of flat timing, netlist with SPEF and SDC equal to sign-off) | run `signoff-1` |
 
 ## Using the repository
 
