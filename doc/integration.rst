@@ -217,33 +217,66 @@ along the strip. The chip grid must reach every M7 strap from M8. The block hold
 the supply on each rail, measured from its M7 pins, so the drop of the chip grid to those pins is the chip's to
 budget on top of it.
 
-The sign-off power run of run route-2 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
+The sign-off power run of run signoff-1 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
 macros are counted with their Liberty power at that activity plus the power that the specification sets for IR
 analysis, 2 mW for each two-port macro, 4 mW for each 256x128 and 1 mW for the 256x32 (53 mW in all, all active).
 
-.. list-table:: Power and static IR drop (run route-2)
+.. list-table:: Power and static IR drop (run signoff-1)
    :header-rows: 1
    :widths: 50 50
 
    * - item
      - value
    * - total power
-     - 156.6 mW
+     - 158.0 mW
    * - macros
      - 144.3 mW (91.3 mW from their Liberty, 53 mW set)
    * - each two-port macro, 256x128, 256x32
      - 6.4 mW, 6.3 mW, 3.3 mW
    * - clock tree, registers, other logic
-     - 5.3 mW, 4.0 mW, 3.0 mW
+     - 6.6 mW, 4.0 mW, 3.1 mW
    * - IR drop on ``VDD``
      - 8.36 mV (1.19%)
    * - IR drop on ``VSS``
-     - 8.46 mV (1.21%)
-   * - worst point
-     - the credit table macro of bank 2, at (174.9, 78.8)
+     - 9.66 mV (1.38%)
+   * - worst points
+     - ``VDD`` at the credit table macro of bank 2, (174.9, 78.8); ``VSS`` at a CLK_NET tree buffer, (238.8, 58.9)
 
 The IR analysis is static, with ideal supplies on the M7 pin shapes. The macro figures rest on typical-only Liberty
 views, so the power and the IR drop are estimates.
+
+Hold repair
+===========
+
+The hold-repair cells of run signoff-1 take 361.9 um² of the 11,611.5 um² of standard cells (3.12%), against a
+budget of 10%. The figures below are those of ``runs/hold_repair.txt``, which ``scripts/hold_repair.py`` writes
+from the final database with the FF views and the ``func`` constraints. A cell counts for ``shift`` when it leads
+to a scan input, and for the clock domain of the register that it reaches.
+
+.. list-table:: Hold-repair area (run signoff-1)
+   :header-rows: 1
+
+   * - mode and domain
+     - cells
+     - area
+   * - ``func``, CLK_CORE
+     - 3,053
+     - 219.1 um²
+   * - ``func``, CLK_NET
+     - 736
+     - 53.6 um²
+   * - both modes, CLK_CORE
+     - 95
+     - 6.9 um²
+   * - ``shift``, CLK_CORE
+     - 991
+     - 71.8 um²
+   * - ``shift``, CLK_NET
+     - 142
+     - 10.1 um²
+   * - ``shift``, PCLK
+     - 6
+     - 0.4 um²
 
 Timing budgets at the ports
 ===========================
@@ -305,9 +338,10 @@ The block has 24 scan chains, from ``scan_in[i]`` to ``scan_out[i]``. No chain c
 at most about 800 flops. With ``test_mode`` at 1, ``scan_clk`` drives all three clock trees through the mux at each
 root, and ``scan_en`` at 1 shifts the chains at 100 MHz. ``scan_en`` is also the test enable of every clock gate, so
 all gated registers shift. Each scan flop inverts the shifted data, so a chain with an odd number of flops inverts it.
-The flop order comes from the scan step with the netlist.
+The flop order is set after the clock tree is built, along the tree, so that most links stay within one leaf
+net, and the order of each chain is delivered with the netlist (``scan_chains_cts.json`` of the flow's build).
 
-.. list-table:: Scan chains (run route-2)
+.. list-table:: Scan chains (runs route-2 and signoff-1)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -375,7 +409,7 @@ each clock launching and capturing at time 0. The netlist, the SPEF and the SDC 
 OpenROAD session for each corner, with the sign-off's settings (propagated clocks, on-chip variation, recovery and
 gating checks), and the worst setup and hold slack must match the sign-off run within 1 ps.
 
-.. list-table:: Read-back of the views of run route-2
+.. list-table:: Read-back of the views of run signoff-1
    :header-rows: 1
    :widths: 22 52 14 12
 
@@ -393,21 +427,21 @@ gating checks), and the worst setup and hold slack must match the sign-off run w
      - 3 s
    * - Liberty SS, TT, FF, OpenSTA
      - 116 checks on 49 inputs and 35 outputs at each corner. Input checks match the flat netlist within 0.01 ps
-       (tolerance 1 ps), outputs within 1.14, 1.10 and 0.99 ps (tolerance 3 ps).
+       (tolerance 1 ps), outputs within 1.20, 1.13 and 1.03 ps (tolerance 3 ps).
      - pass
-     - 97 to 102 s each
+     - 94 to 105 s each
    * - netlist, SPEF, ``func`` SDC
-     - worst setup -121.67, 99.33, 192.30 ps and hold -9.96, -27.14, -34.68 ps at SS, TT, FF, the sign-off figures
+     - worst setup -15.82, 125.34, 192.31 ps and hold 8.06, 0.46, -9.68 ps at SS, TT, FF, the sign-off figures
      - pass
-     - 60 to 61 s each
+     - 57 to 68 s each
    * - netlist, SPEF, ``shift`` SDC
-     - worst setup 4,370.03, 4,402.72, 4,421.14 ps and hold -21.26, -29.18, -34.68 ps, the sign-off figures
+     - worst setup 4,344.67, 4,381.72, 4,403.23 ps and hold 8.06, 0.46, -9.68 ps, the sign-off figures
      - pass
-     - 62 to 67 s each
+     - 62 to 64 s each
 
-The whole check took 355 s with two sessions at a time. A copy of the LEF without the pin ``store_data[5]`` and a
+The whole check took 352 s with two sessions at a time in run signoff-1. A copy of the LEF without the pin ``store_data[5]`` and a
 copy of the sign-off report with the ``func`` hold at FF moved by 4 ps each failed it, and so did a views folder
-without its GDS. Every session leaves 1,025 drivers without parasitics, the same in every mode and corner, and the
+without its GDS. Every session leaves 1,027 drivers without parasitics (1,025 in run route-2), the same in every mode and corner, and the
 check does not judge that count.
 
 Known limits
@@ -445,21 +479,20 @@ Known limits
   ``scan_in[0]`` among them), so the worst ``shift`` hold on the route-2 views reads +24.7 ps at SS instead of
   -21.3 ps. The sign-off command and the read-back check time the block with copies of the sequential views that
   drop the condition, and a chip-level timing run must do the same.
-* The block has about 53,200 cells after placement and 73,895 on the routed database (run route-2), taps excluded,
-  against the estimate of about 50,000, at the smallest coalescer size of 16 entries. The tree, the repairs and
-  about 16,600 hold cells make the difference. The outline was recomputed from the routed area of the first pass,
-  and the routed cells of run route-2 (11,706 um²) fill it to 51.86%.
-* The hold-repair cells take 10.03% of the standard-cell area (run route-2), 3.6 um² over the budget, most of them
-  serving ``shift``.
-* The final database has no ECO. Setup misses by 121.7 ps at SS and hold by up to 34.7 ps (run route-2). The ECO
-  stage plans those repairs, but its routing ended with 8,671 violations after the router stopped at a pin without
-  an access point, the same pin in a second attempt, so it is not in the default flow.
-* Slew is over the limit of 320 ps on 930 pins at SS (worst 567 ps), 65 at TT and 38 at FF (run route-2). No slew
-  repair runs after placement, so long routed nets keep the drivers that placement chose.
-* 117 of 14,588 register clock pins have a slew over 60 ps at TT (worst 111.1 ps, receive dispatch stage
-  registers, run route-2).
-* The SRAM clock pins reach from 2.9 ps late to 56.4 ps early at FF against the designed 30 to 40 ps early, 29 of
-  41 pins outside (run route-2), because the SRAM stage's taps are shared and each move loads the others.
+* The routed database of run signoff-1 holds 65,387 placed cells (11,611.5 um²), taps excluded, against the
+  estimate of about 50,000, at the smallest coalescer size of 16 entries. The tree, the repairs and about 5,000 hold
+  cells make the difference, and the cells fill the outline to 51.64%.
+* Setup misses by 15.8 ps at SS on one endpoint, the slot read word into the staging output register, and hold by
+  9.7 ps at FF on two endpoints in both modes (run signoff-1). The worst setup path carries 117 ps of clock skew
+  between the ungated register tree and the staging clock gate.
+* Slew is over the limit of 320 ps on 25, 19 and 27 pins at SS, TT and FF, worst 824 ps (run signoff-1). These are
+  the first links of the scan chains from their ``scan_in`` gates at the west edge and the select net of the PCLK
+  clock mux, which the functional case analysis holds constant.
+* CLK_CORE register skew is 208.0, 168.0 and 148.0 ps at SS, TT and FF against 80 ps, and insertion delay 556.3 ps
+  at SS against 350 ps (run signoff-1). The latest registers hang on the slot read clock gate. A chip-level tree
+  must allow for this latency, and the port budgets of the constraints follow it.
+* Credit bank 3 is clocked 8.1 ps late at SS against its window of -5 to 34 ps early (run signoff-1), so its setup
+  and hold figures rest on that offset and on the typical-only macro view.
 
-The design is not signed off. The sign-off run of run route-2 ends in FAIL, and every miss above that carries a
+The design is not signed off. The sign-off run of run signoff-1 ends in FAIL, and every miss above that carries a
 figure stands in the list of pending items with it.
