@@ -138,10 +138,9 @@ puts "ECO plans: [dict size $chains] pins, [insert_hold_cells $edits hold_eco] d
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-# margins from the full reroute of run signoff-1, which moved setup by 16 ps and hold by 15 ps
-repair_hold_at_pins 15 15 "" hold_eco_func 2
-repair_timing -hold -hold_margin 15 -max_buffer_percent 5
-repair_timing -setup -setup_margin 15 -skip_buffer_removal -skip_gate_cloning
+repair_hold_at_pins 5 10 "" hold_eco_func 2
+repair_timing -hold -hold_margin 5 -max_buffer_percent 5
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
 set_dont_use_cells
 
 # Only new and resized cells are legalized: every other cell is locked where it was routed.

@@ -16,9 +16,8 @@ if {$mode eq "shift"} {
 # Each mode and corner is planned in a session of its own, as sign-off times them: with
 # several corners loaded, the scan clocks generated at the clock muxes take the latency of
 # the slow corner at the fast one too. A pin gets a chain of delay cells for its whole need.
-# The full reroute after the ECO moved hold by up to 15 ps against the estimate with the new
-# nets unextracted (run signoff-1: +5.0 ps planned, -9.7 ps extracted at FF).
-set hold_margin 15.0
+# A 15 ps margin here planned 5,635 delay cells and left setup and routing worse (run signoff-2).
+set hold_margin 5.0
 set cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 set scale [dict get {SS 1.75 TT 1.25 FF 1.0} $corner]
 set delays [lmap delay {12.0 18.0 24.0 30.0} {expr {$delay * $scale}}]

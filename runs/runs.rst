@@ -126,6 +126,16 @@ them, so a dash means that stage was not reached.
      - 0 at global route
      - 0 router violations; deck and LVS pass
      - 11,611 um2
+   * - signoff-2
+     - the ECO of signoff-1's routed database again, scan and test cases lifted for slew repair, 15 ps margins;
+       stopped after the final stage
+     - -32.7 ps (extracted, 14 endpoints)
+     - -0.20 ns
+     - not read
+     - -10.0 ps (func and shift, FF, 1 endpoint)
+     - 0 at global route
+     - 7 router violations
+     - not read
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks

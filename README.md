@@ -18,7 +18,10 @@ every view reads back with the sign-off's figures. It misses setup at SS by 15.8
 9.7 ps on two endpoints, and slew on 25 pins at SS. The project's clock tree report misses register skew (208.0 ps
 at SS against 80) and insertion delay (556.3 ps at SS against 350), which the tree's gated branches set; the
 figures of run route-2 had been read without wire parasitics and are corrected in its record. Each miss stands in
-signoff/pending with its figure and cause, and the runs are recorded in runs/. Figures that rest on the
+signoff/pending with its figure and cause, and the runs are recorded in runs/. A second ECO on the same routed
+database (run signoff-2) with 15 ps margins was worse in setup and routing and was stopped after its final stage;
+the ECO now keeps the margins of signoff-1 and lifts the scan case for its slew repair, which cleared the slew
+misses at TT and FF in signoff-2. That combination has not been run. Figures that rest on the
 typical-only SRAM views carry a 10% derate and are estimates. Departures from the specification's general rules and
 the known weaknesses are listed in the integration notes, section Known limits. Release 1.0 has not been made.
 
