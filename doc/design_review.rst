@@ -239,8 +239,10 @@ the runs that measured its cause and the effect of its fix.
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate
-     - ``repair_design`` runs after the tree, on global-route parasitics and in the ECO on extracted parasitics.
-     - Run signoff-1.
+     - ``repair_design`` runs after the tree, on global-route parasitics and in the ECO on extracted parasitics,
+       there with the scan and test cases lifted, since the first scan links and the PCLK mux select are constant
+       under the func case.
+     - Run signoff-1 (930 to 25 pins at SS). Run signoff-2 (none at TT and FF with the cases lifted).
    * - C6
      - 117 register clock pins were over 60 ps of slew at TT, on 16 leaf nets that the router took on M2 to M4 with
        detours, all driven by BUFx16f.
