@@ -1,5 +1,5 @@
 cts-4: clock leaf slew
-=====================
+======================
 
 Run route-2 left 117 of 14,588 register clock pins over the 60 ps clock slew limit at TT, worst 111.1 ps. Read
 again at TT on ``6_route.odb`` with its SPEF, all 117 sit on 16 leaf nets. Every one of these is driven by a
