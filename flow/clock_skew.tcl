@@ -79,7 +79,7 @@ for {set round 1} {$round <= 4} {incr round} {
       set driver [lindex [get_pins -of_objects [get_nets $name] -filter "direction == output"] 0]
       set skew_buffer [get_property [get_cells -of_objects $driver] ref_name]
       if {![string match BUF* $skew_buffer]} {
-        set skew_buffer BUFx12f_ASAP7_75t_L
+        set skew_buffer BUFx12f_ASAP7_75t_SL
       }
       for {set stage 0} {$stage < $stages} {incr stage} {
         insert_buffer -buffer_cell $skew_buffer -net [get_nets $name] -buffer_name skew_buffer_${corners}_$inserted \

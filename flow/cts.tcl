@@ -30,8 +30,32 @@ puts "SRAM clock pins taken off the tree: $macro_clock_pins"
 # The builder takes the clock gates for macro sinks and clusters those over 168 um by default:
 # the long leaf wires to the gates then set the latest arrival, and the builder's balancing
 # delayed the whole tree to it (608 ps at SS at placement, against 450 with this setting, run cts-3).
-set clock_buffers {BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_L -buf_list $clock_buffers \
+# The clock cells are SLVT: at SS a BUFx12f takes 16% less time than in LVT, and the tree
+# built of LVT cells reached 556 ps of insertion at SS (run signoff-1), against 350 ps.
+# The clock muxes at the roots and the clock gates take the SLVT flavour too, and a gate
+# with more than 32 registers gets the ICGx4 drive: an ICGx2 drove 18.5 fF to the slot read
+# tree in run signoff-1, with 128 ps of slew and 110 ps of delay at SS.
+set swapped 0
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^(ICGx[0-9]+|AO22x2)_ASAP7_75t_L$} $master -> base]} {
+    continue
+  }
+  if {[string match ICG* $base]} {
+    set sinks [expr {[llength [[[$inst findITerm GCLK] getNet] getITerms]] - 1}]
+    if {$sinks > 32} {
+      set base ICGx4
+    }
+  } elseif {![string match *clock_mux* [$inst getName]]} {
+    continue
+  }
+  $inst swapMaster [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+  incr swapped
+}
+puts "clock gates and clock muxes in SLVT: $swapped"
+
+set clock_buffers {BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL -buf_list $clock_buffers \
   -sink_clustering_enable -sink_clustering_max_diameter 40 -macro_clustering_max_diameter 40 \
   -apply_ndr none -repair_clock_nets
 

@@ -136,6 +136,15 @@ them, so a dash means that stage was not reached.
      - 0 at global route
      - 7 router violations
      - not read
+   * - cts-6
+     - SLVT clock cells, ICGx4 on gates over 32 registers, through the tree repair
+     - +11.7 ps (after the tree)
+     - 0
+     - +6.7 ps
+     - \-
+     - \-
+     - \-
+     - 21,864 um2 with the tree
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
