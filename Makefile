@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := rosario_ami
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 12
-FINAL_INPUT := 6_eco
+FINAL_INPUT := 6_trim
 COALESCE_ENTRIES ?= 16
 FLOW_BUILD ?= build/flow
 SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -21,10 +21,11 @@ export NETLIST := $(FLOW_BUILD)/synth/$(TOP).v
 OPENROAD := openroad -no_init -no_splash -exit
 STAMPS := $(FLOW_BUILD)/stamps
 ECO_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/eco_plan_$(mode)_$(corner).txt))
+TRIM_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/trim_plan_$(mode)_$(corner).txt))
 LOGS := $(FLOW_BUILD)/logs
 COMMON := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: all synth floorplan pdn place cts route eco final gds image views views-check model bench early \
+.PHONY: all synth floorplan pdn place cts route eco trim final gds image views views-check model bench early \
   check-floorplan check-scripts ci-flow ci ci-function signoff clean FORCE
 
 all: final
@@ -61,6 +62,12 @@ $(STAMPS)/eco_plan: $(FLOW_BUILD)/6_route.spef FORCE
 	$(call stamp,$< flow/eco_plan.tcl $(COMMON) $(SHIFT_SDC))
 $(STAMPS)/eco: $(ECO_PLANS) FORCE
 	$(call stamp,$(ECO_PLANS) flow/eco.tcl $(COMMON),$(ROUTE_ITERATIONS))
+$(STAMPS)/extract_eco: $(FLOW_BUILD)/6_eco.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON))
+$(STAMPS)/trim_plan: $(FLOW_BUILD)/6_eco.spef FORCE
+	$(call stamp,$< flow/eco_plan.tcl $(COMMON) $(SHIFT_SDC))
+$(STAMPS)/trim: $(TRIM_PLANS) FORCE
+	$(call stamp,$(FLOW_BUILD)/6_eco.spef $(TRIM_PLANS) flow/eco_trim.tcl $(COMMON),$(ROUTE_ITERATIONS))
 $(STAMPS)/final: $(FLOW_BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(COMMON),$(FINAL_INPUT))
 $(STAMPS)/image: $(FLOW_BUILD)/4_place.odb FORCE
@@ -101,20 +108,33 @@ $(FLOW_BUILD)/6_route.odb: $(STAMPS)/route
 $(FLOW_BUILD)/6_route.spef: $(STAMPS)/extract
 	$(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract.log
 
-# hold plans, one session for each mode and corner
-$(ECO_PLANS) &: $(STAMPS)/eco_plan
+# hold plans, one session for each mode and corner: $(1) is the database, $(2) the plan's name
+define hold_plans
 	pids=; \
 	for mode in func shift; do \
 	  for corner in SS TT FF; do \
-	    ECO_MODE=$$mode FLOW_CORNERS=$$corner THREADS=2 $(OPENROAD) flow/eco_plan.tcl \
-	      >$(LOGS)/6_eco_plan_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
+	    ECO_INPUT=$(1) ECO_PLAN=$(2) ECO_MODE=$$mode FLOW_CORNERS=$$corner THREADS=2 $(OPENROAD) flow/eco_plan.tcl \
+	      >$(LOGS)/6_$(2)_$${mode}_$$corner.log 2>&1 & pids="$$pids $$!"; \
 	  done; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
-	grep -h "^ECO plan" $(LOGS)/6_eco_plan_*.log; exit $$status
+	grep -h "plan .* endpoints under" $(LOGS)/6_$(2)_*.log; exit $$status
+endef
+
+$(ECO_PLANS) &: $(STAMPS)/eco_plan
+	$(call hold_plans,6_route,eco_plan)
 
 $(FLOW_BUILD)/6_eco.odb: $(STAMPS)/eco
 	FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/6_eco.log
+
+$(FLOW_BUILD)/6_eco.spef: $(STAMPS)/extract_eco
+	EXTRACT_INPUT=6_eco $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract_eco.log
+
+$(TRIM_PLANS) &: $(STAMPS)/trim_plan
+	$(call hold_plans,6_eco,trim_plan)
+
+$(FLOW_BUILD)/6_trim.odb: $(STAMPS)/trim
+	FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim.log
 
 $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.def $(FLOW_BUILD)/$(TOP).gds &: $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log
@@ -134,6 +154,7 @@ place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
+trim: $(FLOW_BUILD)/6_trim.odb
 final: $(FLOW_BUILD)/7_final.odb
 gds: $(FLOW_BUILD)/$(TOP).gds
 image: $(FLOW_BUILD)/4_place.png

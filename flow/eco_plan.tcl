@@ -2,8 +2,11 @@ source $::env(FLOW_DIR)/setup.tcl
 set ::clock_tree_built 1
 set mode $::env(ECO_MODE)
 set corner $::env(FLOW_CORNERS)
-read_stage 6_route [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
-read_spef $build/6_route.spef
+# The ECO plans on the routed database, and its trim again on the ECO's own database.
+set input [expr {[info exists ::env(ECO_INPUT)] ? $::env(ECO_INPUT) : "6_route"}]
+set plan_name [expr {[info exists ::env(ECO_PLAN)] ? $::env(ECO_PLAN) : "eco_plan"}]
+read_stage $input [expr {$mode eq "shift" ? $::env(SHIFT_SDC) : $::env(FUNC_SDC)}]
+read_spef $build/$input.spef
 
 # An ICG with SE held at 1 passes no clock edge in OpenSTA, which would leave every gated
 # register untimed in shift. The case goes on the scan flops' SE pins instead, and paths
@@ -24,7 +27,7 @@ set delays [lmap delay {12.0 18.0 24.0 30.0} {expr {$delay * $scale}}]
 set longest [lindex $delays end]
 
 set paths [find_timing_paths -path_delay min -slack_max $hold_margin -group_path_count 100000 -endpoint_path_count 1]
-set plan [open $build/eco_plan_${mode}_$corner.txt w]
+set plan [open $build/${plan_name}_${mode}_$corner.txt w]
 set ports 0
 set worst 0.0
 foreach path $paths {
@@ -49,5 +52,6 @@ foreach path $paths {
   puts $plan "[get_full_name $pin] [format %.1f $slack] $chain"
 }
 close $plan
-puts [format "ECO plan %s %s: %d endpoints under %.0f ps, worst %.1f ps, %d of them ports" $mode $corner \
+puts [format "%s %s %s: %d endpoints under %.0f ps, worst %.1f ps, %d of them ports" \
+  [expr {$plan_name eq "eco_plan" ? "ECO plan" : "trim plan"}] $mode $corner \
   [llength $paths] $hold_margin $worst $ports]

@@ -1,0 +1,170 @@
+source $::env(FLOW_DIR)/setup.tcl
+set ::clock_tree_built 1
+read_stage 6_eco
+read_spef $build/6_eco.spef
+
+# The ECO routes the whole block again from its guides, and that reroute moves every path a
+# little: in run signoff-1 the ECO's estimate read setup +0.3 ps at SS and hold +5.0 ps at FF,
+# and sign-off then read -15.8 ps and -9.7 ps on three endpoints. This trim works on the
+# extracted ECO database: it repairs what the reroute left, with the margins of the ECO, and
+# routes only the nets that it changes, so that the rest of the block keeps its wires.
+
+set block [ord::get_db_block]
+set timing [open [report_file 6_trim_timing.rpt] w]
+
+proc report_worst {title} {
+  global corners timing
+  foreach corner $corners {
+    set line "$title $corner"
+    foreach delay {max min} {
+      set worst inf
+      foreach path [find_timing_paths -scenes $corner -path_delay $delay] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+      }
+      append line [format " %s %.1f ps" [expr {$delay eq "max" ? "setup" : "hold"}] $worst]
+    }
+    puts $timing $line
+    puts $line
+  }
+}
+
+set_cmd_units -time ps -capacitance fF
+report_worst "ECO routed, extracted:"
+
+set routed {}
+foreach inst [$block getInsts] {
+  dict set routed [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+set_global_routing_layer_adjustment $min_routing_layer-M5 0.25
+set_global_routing_layer_adjustment M6-$max_routing_layer 0.15
+global_route -start_incremental
+
+# Delay cells from the trim plans of each mode and corner, each cut to what the pin's setup
+# slack at SS allows, as in the ECO.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
+set ss_delays {HB1xp67_ASAP7_75t_L 21.0 HB2xp67_ASAP7_75t_L 31.5 HB3xp67_ASAP7_75t_L 42.0 HB4xp67_ASAP7_75t_L 52.5}
+set chains {}
+foreach mode {func shift} {
+  foreach corner {SS TT FF} {
+    set plan [open $build/trim_plan_${mode}_$corner.txt]
+    foreach line [split [read $plan] \n] {
+      if {$line eq ""} {
+        continue
+      }
+      set chain [lassign $line name slack]
+      set delay 0.0
+      foreach cell $chain {
+        set delay [expr {$delay + [dict get $ss_delays $cell]}]
+      }
+      if {![dict exists $chains $name] || [lindex [dict get $chains $name] 0] < $delay} {
+        dict set chains $name [list $delay $chain]
+      }
+    }
+    close $plan
+  }
+}
+set edits {}
+set cut 0
+dict for {name entry} $chains {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    error "trim plan: no pin $name"
+  }
+  set setup [find_timing_paths -to $pin -path_delay max]
+  set room [expr {$setup eq {} ? 1e9 : [get_property [lindex $setup 0] slack] - 10.0}]
+  lassign $entry delay chain
+  while {$chain ne {} && $delay > $room} {
+    set delay [expr {$delay - [dict get $ss_delays [lindex $chain end]]}]
+    set chain [lrange $chain 0 end-1]
+    incr cut
+  }
+  foreach cell $chain {
+    lappend edits $pin $cell
+  }
+}
+puts "trim plans: [dict size $chains] pins, [insert_hold_cells $edits hold_trim] delay cells, $cut cut for setup"
+
+# Slew with the scan and test cases lifted, as in the ECO. Buffers that repair adds here are
+# timed without wires until they are routed, and the ECO's buffers on the long scan links
+# came out up to 94 ps over the limit at SS once routed (run signoff-2), so the margin is 30%.
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin 30 -cap_margin 20
+set_case_analysis 0 [get_ports {scan_en test_mode}]
+repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -hold -hold_margin 5 -max_buffer_percent 1
+set_dont_use_cells
+
+# Only new and resized cells are legalized: every other cell is locked where it was routed.
+set locked {}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $routed [$inst getName]] &&
+      [lindex [dict get $routed [$inst getName]] 1] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+join_fence_groups
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# The nets of every new, resized or moved cell lose their wires and are routed again; every
+# other net keeps its routed wires.
+set changed_nets {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $routed $name] && [dict get $routed $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set changed_nets [$net getName] $net
+    }
+  }
+}
+# The incremental global route has already taken the wires off the nets that the edits
+# changed; any other net of a changed cell loses its wires here.
+global_route -end_incremental
+set destroyed 0
+dict for {name net} $changed_nets {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr destroyed
+  }
+}
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+puts "trim: $changed new or changed cells, [dict size $changed_nets] nets on them ($destroyed lost their wires here), $unrouted nets to route"
+report_worst "after the trim, new nets unextracted:"
+close $timing
+
+# A pin that the router finds without an access point stops it (DRT-1231); its net then loses
+# its wires too and the router starts again, at most three times.
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {detailed_route -output_drc [report_file 6_trim_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
+    break
+  }
+  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
+    error $message
+  }
+  set pin_name [string map {\\ {}} $pin_name]
+  set iterm [$block findITerm $pin_name]
+  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
+    error $message
+  }
+  puts "trim: $pin_name has no access point; its net [[$iterm getNet] getName] is routed again"
+  odb::dbWire_destroy [[$iterm getNet] getWire]
+}
+
+write_stage 6_trim
