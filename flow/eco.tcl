@@ -135,13 +135,17 @@ puts "ECO plans: [dict size $chains] pins, [insert_hold_cells $edits hold_eco] d
 # Case analysis holds scan_en and test_mode at 0, so the scan links from the scan_in gates and
 # the test_mode nets read as constants, and repair would leave them alone: the reordered chains
 # start up to 400 um from their gates (run signoff-1, 824 ps of slew at a first scan input).
+# The delay cells serve hold alone: open to the slew repair, they became its buffers
+# (an HB1xp67 driving 12 loads on a setup path, 80 ps at SS, in the trim of run trim-1).
+set_dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {scan_en test_mode}]
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_hold_at_pins 5 10 "" hold_eco_func 2
 repair_timing -hold -hold_margin 5 -max_buffer_percent 5
-repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
 set_dont_use_cells
+repair_timing -setup -setup_margin 0 -skip_buffer_removal -skip_gate_cloning
 
 # Only new and resized cells are legalized: every other cell is locked where it was routed.
 set locked {}

@@ -85,13 +85,17 @@ dict for {name entry} $chains {
 }
 puts "trim plans: [dict size $chains] pins, [insert_hold_cells $edits hold_trim] delay cells, $cut cut for setup"
 
-# Slew with the scan and test cases lifted, as in the ECO. Buffers that repair adds here are
-# timed without wires until they are routed, and the ECO's buffers on the long scan links
-# came out up to 94 ps over the limit at SS once routed (run signoff-2), so the margin is 30%.
+# Slew with the scan and test cases lifted, as in the ECO, and without the delay cells. The
+# ECO's buffers on the long scan links came out up to 94 ps over the limit at SS once routed
+# (run signoff-2), so the margin is 20%: at 30% the slew repair of run trim-1 changed 274 nets.
+# Nets that the edits make are timed without wires until they are routed, and in run trim-1
+# a slew buffer on a setup path cost 27 ps against the estimate, so setup keeps 10 ps.
+set_dont_use_cells
 unset_case_analysis [get_ports {scan_en test_mode}]
-repair_design -slew_margin 30 -cap_margin 20
+repair_design -slew_margin 20 -cap_margin 20
 set_case_analysis 0 [get_ports {scan_en test_mode}]
-repair_timing -setup -setup_margin 5 -skip_buffer_removal
+repair_timing -setup -setup_margin 10 -skip_buffer_removal
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
 repair_timing -hold -hold_margin 5 -max_buffer_percent 1
 set_dont_use_cells
 
