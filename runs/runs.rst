@@ -145,6 +145,15 @@ them, so a dash means that stage was not reached.
      - \-
      - \-
      - 21,864 um2 with the tree
+   * - trim-1
+     - trim on signoff-1's ECO database: extracted, hold planned again, repaired, only changed nets routed
+     - -21.1 ps (extracted, 3 endpoints)
+     - not read
+     - not read
+     - -3.4 ps (func and shift, FF, 3 endpoints)
+     - \-
+     - 0 router violations
+     - not read
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
