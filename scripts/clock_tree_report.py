@@ -13,15 +13,16 @@ SKEW_PS = 80.0
 INSERTION_PS = 350.0
 OFFSET_CLOCK = "CLK_CORE"
 
-# SRAM clock offset windows by macro group and corner, ps ahead of the register mean. Hold at the
-# macro inputs sets the FF lower bound, hold at the registers that take the macro outputs the FF
-# upper one, setup into the macros the SS upper one and setup out of them the SS lower one.
+# SRAM clock offset windows by macro group and corner, ps ahead of the register mean, from the
+# specification, section SRAM clock offset. Hold at the macro inputs sets the FF lower bound, hold
+# at the registers that take the macro outputs the FF upper one and, with setup into the macros,
+# the SS upper one, and setup out of them the SS lower one.
 OFFSET_WINDOWS = {
     "credit_stage": {"FF": (0.0, 210.0), "SS": (-5.0, 34.0)},
-    "slot_buffer": {"FF": (39.0, 104.0), "SS": (-891.0, 204.0)},
-    "staging_queue": {"FF": (10.0, 145.0), "SS": (-666.0, 694.0)},
-    "receive_buffer": {"FF": (46.0, 205.0), "SS": (-162.0, 353.0)},
-    "handler_table": {"FF": (32.0, 182.0), "SS": (-290.0, 358.0)},
+    "slot_buffer": {"FF": (39.0, 104.0), "SS": (-891.0, 96.0)},
+    "staging_queue": {"FF": (10.0, 145.0), "SS": (-666.0, 181.0)},
+    "receive_buffer": {"FF": (46.0, 205.0), "SS": (-162.0, 222.0)},
+    "handler_table": {"FF": (32.0, 182.0), "SS": (-290.0, 161.0)},
 }
 
 SCRIPT = """
