@@ -133,8 +133,22 @@ $(FLOW_BUILD)/6_eco.spef: $(STAMPS)/extract_eco
 $(TRIM_PLANS) &: $(STAMPS)/trim_plan
 	$(call hold_plans,6_eco,trim_plan)
 
+# A pin without an access point stops the router (DRT-1231); the trim then runs again with the
+# pins of the earlier attempts listed, at most three times in all. The list holds for the trim's
+# inputs that found it, and starts empty when their content changes.
 $(FLOW_BUILD)/6_trim.odb: $(STAMPS)/trim
-	FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim.log
+	if ! cmp -s $(STAMPS)/trim $(FLOW_BUILD)/trim_reroute.key; then \
+	  : >$(FLOW_BUILD)/trim_reroute.txt; cp $(STAMPS)/trim $(FLOW_BUILD)/trim_reroute.key; \
+	fi; \
+	for attempt in 1 2 3; do \
+	  if FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) TRIM_REROUTE=$(FLOW_BUILD)/trim_reroute.txt \
+	    $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim.log; then exit 0; fi; \
+	  cp $(LOGS)/6_trim.log $(LOGS)/6_trim_attempt_$$attempt.log; \
+	  pins=$$(sed -n 's/.*ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/6_trim.log); \
+	  if [ -z "$$pins" ]; then exit 1; fi; \
+	  echo "$$pins" >>$(FLOW_BUILD)/trim_reroute.txt; \
+	done; \
+	exit 1
 
 $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.def $(FLOW_BUILD)/$(TOP).gds &: $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log

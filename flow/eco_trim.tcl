@@ -153,22 +153,34 @@ puts "trim: $changed new or changed cells, [dict size $changed_nets] nets on the
 report_worst "after the trim, new nets unextracted:"
 close $timing
 
-# A pin that the router finds without an access point stops it (DRT-1231); its net then loses
-# its wires too and the router starts again, at most three times.
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {detailed_route -output_drc [report_file 6_trim_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1} message]} {
-    break
+# A pin that the router finds without an access point stops it (DRT-1231), on a net that the
+# trim did not change: in run signoff-3 the pin kept its preferred access point in the database
+# and had no new or moved neighbour, and the router had ripped its net up in its third pass. The
+# flow then runs the trim again, and the cells of the pins listed from the earlier attempts lose
+# the wires of their nets here, so that the router routes those nets from the start.
+set listed 0
+if {[info exists ::env(TRIM_REROUTE)] && [file exists $::env(TRIM_REROUTE)]} {
+  set list [open $::env(TRIM_REROUTE)]
+  foreach pin_name [split [read $list] \n] {
+    if {$pin_name eq ""} {
+      continue
+    }
+    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
+    if {$inst eq "NULL"} {
+      error "trim: no cell for the listed pin $pin_name"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr listed
+      }
+    }
   }
-  if {$attempt == 3 || ![regexp {Pin (\S+) does not have access point} $message -> pin_name]} {
-    error $message
-  }
-  set pin_name [string map {\\ {}} $pin_name]
-  set iterm [$block findITerm $pin_name]
-  if {$iterm eq "NULL" || [$iterm getNet] eq "NULL" || [[$iterm getNet] getWire] eq "NULL"} {
-    error $message
-  }
-  puts "trim: $pin_name has no access point; its net [[$iterm getNet] getName] is routed again"
-  odb::dbWire_destroy [[$iterm getNet] getWire]
+  close $list
 }
+puts "trim: $listed nets of cells listed by earlier attempts routed again"
+
+detailed_route -output_drc [report_file 6_trim_drc.rpt] -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
 
 write_stage 6_trim
