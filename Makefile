@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := rosario_ami
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 12
-FINAL_INPUT := 6_trim
+FINAL_INPUT := 6_trim2
 COALESCE_ENTRIES ?= 16
 FLOW_BUILD ?= build/flow
 SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -22,6 +22,7 @@ OPENROAD := openroad -no_init -no_splash -exit
 STAMPS := $(FLOW_BUILD)/stamps
 ECO_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/eco_plan_$(mode)_$(corner).txt))
 TRIM_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/trim_plan_$(mode)_$(corner).txt))
+TRIM2_PLANS := $(foreach mode,func shift,$(foreach corner,SS TT FF,$(FLOW_BUILD)/trim2_plan_$(mode)_$(corner).txt))
 LOGS := $(FLOW_BUILD)/logs
 COMMON := flow/setup.tcl $(FUNC_SDC)
 
@@ -68,6 +69,12 @@ $(STAMPS)/trim_plan: $(FLOW_BUILD)/6_eco.spef FORCE
 	$(call stamp,$< flow/eco_plan.tcl $(COMMON) $(SHIFT_SDC))
 $(STAMPS)/trim: $(TRIM_PLANS) FORCE
 	$(call stamp,$(FLOW_BUILD)/6_eco.spef $(TRIM_PLANS) flow/eco_trim.tcl $(COMMON),$(ROUTE_ITERATIONS))
+$(STAMPS)/extract_trim: $(FLOW_BUILD)/6_trim.odb FORCE
+	$(call stamp,$< flow/extract.tcl $(COMMON))
+$(STAMPS)/trim2_plan: $(FLOW_BUILD)/6_trim.spef FORCE
+	$(call stamp,$< flow/eco_plan.tcl $(COMMON) $(SHIFT_SDC))
+$(STAMPS)/trim2: $(TRIM2_PLANS) FORCE
+	$(call stamp,$(FLOW_BUILD)/6_trim.spef $(TRIM2_PLANS) flow/eco_trim.tcl flow/eco_trim2.tcl $(COMMON),$(ROUTE_ITERATIONS))
 $(STAMPS)/final: $(FLOW_BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(COMMON),$(FINAL_INPUT))
 $(STAMPS)/image: $(FLOW_BUILD)/4_place.odb FORCE
@@ -135,20 +142,36 @@ $(TRIM_PLANS) &: $(STAMPS)/trim_plan
 
 # A pin without an access point stops the router (DRT-1231); the trim then runs again with the
 # pins of the earlier attempts listed, at most three times in all. The list holds for the trim's
-# inputs that found it, and starts empty when their content changes.
-$(FLOW_BUILD)/6_trim.odb: $(STAMPS)/trim
-	if ! cmp -s $(STAMPS)/trim $(FLOW_BUILD)/trim_reroute.key; then \
-	  : >$(FLOW_BUILD)/trim_reroute.txt; cp $(STAMPS)/trim $(FLOW_BUILD)/trim_reroute.key; \
+# inputs that found it, and starts empty when their content changes. $(1) is the trim's script
+# and $(2) its output database.
+define trim
+	if ! cmp -s $(STAMPS)/$(2:6_%=%) $(FLOW_BUILD)/$(2:6_%=%)_reroute.key; then \
+	  : >$(FLOW_BUILD)/$(2:6_%=%)_reroute.txt; cp $(STAMPS)/$(2:6_%=%) $(FLOW_BUILD)/$(2:6_%=%)_reroute.key; \
 	fi; \
 	for attempt in 1 2 3; do \
-	  if FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) TRIM_REROUTE=$(FLOW_BUILD)/trim_reroute.txt \
-	    $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim.log; then exit 0; fi; \
-	  cp $(LOGS)/6_trim.log $(LOGS)/6_trim_attempt_$$attempt.log; \
-	  pins=$$(sed -n 's/.*ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/6_trim.log); \
+	  if FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) TRIM_REROUTE=$(FLOW_BUILD)/$(2:6_%=%)_reroute.txt \
+	    $(OPENROAD) $(1) 2>&1 | tee $(LOGS)/$(2).log; then exit 0; fi; \
+	  cp $(LOGS)/$(2).log $(LOGS)/$(2)_attempt_$$attempt.log; \
+	  pins=$$(sed -n 's/.*ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/$(2).log); \
 	  if [ -z "$$pins" ]; then exit 1; fi; \
-	  echo "$$pins" >>$(FLOW_BUILD)/trim_reroute.txt; \
+	  echo "$$pins" >>$(FLOW_BUILD)/$(2:6_%=%)_reroute.txt; \
 	done; \
 	exit 1
+endef
+
+$(FLOW_BUILD)/6_trim.odb: $(STAMPS)/trim
+	$(call trim,flow/eco_trim.tcl,6_trim)
+
+# a second trim on the first one's extracted database: the first trim's own new nets were timed
+# without wires, and run signoff-3 left hold 2.6 ps short at FF on one endpoint after it
+$(FLOW_BUILD)/6_trim.spef: $(STAMPS)/extract_trim
+	EXTRACT_INPUT=6_trim $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract_trim.log
+
+$(TRIM2_PLANS) &: $(STAMPS)/trim2_plan
+	$(call hold_plans,6_trim,trim2_plan)
+
+$(FLOW_BUILD)/6_trim2.odb: $(STAMPS)/trim2
+	$(call trim,flow/eco_trim2.tcl,6_trim2)
 
 $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.def $(FLOW_BUILD)/$(TOP).gds &: $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log
@@ -168,7 +191,7 @@ place: $(FLOW_BUILD)/4_place.odb
 cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
-trim: $(FLOW_BUILD)/6_trim.odb
+trim: $(FLOW_BUILD)/6_trim2.odb
 final: $(FLOW_BUILD)/7_final.odb
 gds: $(FLOW_BUILD)/$(TOP).gds
 image: $(FLOW_BUILD)/4_place.png
