@@ -212,48 +212,59 @@ the runs that measured its cause and the effect of its fix.
        the skew and insertion of route-2 had been read without wire parasitics. Global route stays the basis of the
        last repair before detailed routing.
      - Run calibration-1 (worst 100 endpoints, mean error 124.7 ps before and 17.9 ps after, insertion by estimate
-       against extraction). Run cts-5 for the global-route reading. Run signoff-1 for the routed result.
+       against extraction). Run cts-5 for the global-route reading. Runs signoff-1 and signoff-3 for the routed
+       result (setup at SS after detailed routing -222.3 ps in signoff-1, +2.0 ps in signoff-3 with the SLVT tree).
    * - C2
      - 36 endpoints failed setup at SS by up to 121.7 ps, read as a long slot read word into the staging side.
      - serious
      - The split shows 117.5 ps of clock skew on the worst path (the select register on the ungated tree behind six
        delay buffers, the capture register behind the staging gate) and no failing path from a macro. The other long
-       spans pass at the calibrated estimate. No RTL change was made, and the ECO repairs what is left on the routed
-       database.
-     - Run calibration-1 (split of the failing groups and the long spans). Run signoff-1.
+       spans pass at the calibrated estimate. No RTL change was made. The SLVT clock tree (run cts-6) shortens the
+       clock paths on both sides, and the ECO and its trims repair what is left on the routed database.
+     - Run calibration-1 (split of the failing groups and the long spans). Run signoff-1 (-15.8 ps, 1 endpoint).
+       Run signoff-3 (setup met at every corner, +16.1 ps at SS).
    * - C3
      - Shift took 1,044 of 1,174 um2 of hold cells, one delay cell for nearly every scan link, because the chains
        were stitched in placement order before the tree existed.
      - serious
      - Each chain is ordered again along the built tree before the repair after the tree, within leaf nets and from
        later to earlier branches. The scan shift simulation runs on the reordered chains.
-     - Run cts-5 (hold cells after the tree 983.9 to 237.9 um2, shift 913.9 to 77.0 um2). Run signoff-1 for the
-       routed hold-repair report by mode and domain.
+     - Run cts-5 (hold cells after the tree 983.9 to 237.9 um2, shift 913.9 to 77.0 um2). Runs signoff-1 and
+       signoff-3 for the routed hold-repair report by mode and domain (3.12% and 2.34% of standard-cell area).
    * - C4
      - The ECO on the routed database stopped twice at DRT-1231 on a scan enable pin whose row it had not changed,
        then ended with 8,671 router violations, so the final database carried no repair.
      - serious
      - The ECO takes every routed wire off after the incremental global route and routes the whole block again from
-       the guides. It is a stage of ``make signoff`` and the final database is the repaired one.
-     - Run signoff-1.
+       the guides. That reroute moves every path by a few picoseconds, so a trim follows on the ECO's extracted
+       database and routes only the nets that it changes. A pin that stops the router without an access point in a
+       trim (DRT-1231, seen once on a net that the trim had not changed, whose pin kept its access point and had no
+       new neighbour) sends its cell's nets back to the router in another attempt. Both are stages of ``make
+       signoff`` and the final database is the repaired one.
+     - Run signoff-1 (full reroute, 0 violations). Run trim-1 (65,417 of 66,432 nets kept their wires). Run
+       signoff-3 (the DRT-1231 and its second attempt, 0 violations).
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate
      - ``repair_design`` runs after the tree, on global-route parasitics and in the ECO on extracted parasitics,
        there with the scan and test cases lifted, since the first scan links and the PCLK mux select are constant
        under the func case.
-     - Run signoff-1 (930 to 25 pins at SS). Run signoff-2 (none at TT and FF with the cases lifted).
+     - Run signoff-1 (930 to 25 pins at SS). Run signoff-2 (none at TT and FF with the cases lifted). Run
+       signoff-3 (none at any corner, with the trim's repair at a 20% margin and the delay cells kept out of it).
    * - C6
      - 117 register clock pins were over 60 ps of slew at TT, on 16 leaf nets that the router took on M2 to M4 with
        detours, all driven by BUFx16f.
      - moderate
      - Three tree trials at placement did not meet the limit at an acceptable cost. The ECO gives each leaf with a
        register clock pin over 50 ps on the extracted route a copy of its driver beside its far half.
-     - Run cts-4. Run signoff-1.
+     - Run cts-4. Runs signoff-1 and signoff-3 (clock slew 44.5 and 48.0 ps worst at TT).
    * - C7
      - The SRAM clock offset window had a derived lower bound only, while an earlier macro clock takes setup time
        from paths into the macros.
      - moderate
-     - Both bounds derived by macro group and corner in the specification, section SRAM clock offset. The clock
-       tree report checks those windows, and the SRAM clock stage aims inside them.
-     - The specification's derivation from route-2. Run signoff-1 for the clock tree report.
+     - Both bounds derived by macro group and corner in the specification, section SRAM clock offset, with an SS
+       upper bound from hold out of the macros added from run signoff-3. The clock tree report checks those
+       windows, and the SRAM clock stage aims inside them at FF.
+     - The specification's derivation from route-2 and signoff-3. Runs signoff-1 and signoff-3 for the clock tree
+       report (at FF every group inside; at SS the credit banks up to 10.2 ps late and slot word 4 up to 116.0 ps
+       early, open).
