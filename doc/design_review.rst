@@ -222,7 +222,7 @@ the runs that measured its cause and the effect of its fix.
        spans pass at the calibrated estimate. No RTL change was made. The SLVT clock tree (run cts-6) shortens the
        clock paths on both sides, and the ECO and its trims repair what is left on the routed database.
      - Run calibration-1 (split of the failing groups and the long spans). Run signoff-1 (-15.8 ps, 1 endpoint).
-       Run signoff-3 (setup met at every corner, +16.1 ps at SS).
+       Runs signoff-3 and signoff-4 (setup met at every corner, +16.3 ps at SS in signoff-4).
    * - C3
      - Shift took 1,044 of 1,174 um2 of hold cells, one delay cell for nearly every scan link, because the chains
        were stitched in placement order before the tree existed.
@@ -230,7 +230,7 @@ the runs that measured its cause and the effect of its fix.
      - Each chain is ordered again along the built tree before the repair after the tree, within leaf nets and from
        later to earlier branches. The scan shift simulation runs on the reordered chains.
      - Run cts-5 (hold cells after the tree 983.9 to 237.9 um2, shift 913.9 to 77.0 um2). Runs signoff-1 and
-       signoff-3 for the routed hold-repair report by mode and domain (3.12% and 2.34% of standard-cell area).
+       signoff-4 for the routed hold-repair report by mode and domain (3.12% and 2.35% of standard-cell area).
    * - C4
      - The ECO on the routed database stopped twice at DRT-1231 on a scan enable pin whose row it had not changed,
        then ended with 8,671 router violations, so the final database carried no repair.
@@ -242,7 +242,8 @@ the runs that measured its cause and the effect of its fix.
        new neighbour) sends its cell's nets back to the router in another attempt. Both are stages of ``make
        signoff`` and the final database is the repaired one.
      - Run signoff-1 (full reroute, 0 violations). Run trim-1 (65,417 of 66,432 nets kept their wires). Run
-       signoff-3 (the DRT-1231 and its second attempt, 0 violations).
+       signoff-3 (the DRT-1231 and its second attempt, 0 violations). Run signoff-4 (a second trim, 0 violations,
+       hold met at every corner, SIGNOFF PASS).
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate

@@ -217,66 +217,65 @@ along the strip. The chip grid must reach every M7 strap from M8. The block hold
 the supply on each rail, measured from its M7 pins, so the drop of the chip grid to those pins is the chip's to
 budget on top of it.
 
-The sign-off power run of run signoff-1 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
+The sign-off power run of run signoff-4 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
 macros are counted with their Liberty power at that activity plus the power that the specification sets for IR
 analysis, 2 mW for each two-port macro, 4 mW for each 256x128 and 1 mW for the 256x32 (53 mW in all, all active).
 
-.. list-table:: Power and static IR drop (run signoff-1)
+.. list-table:: Power and static IR drop (run signoff-4)
    :header-rows: 1
    :widths: 50 50
 
    * - item
      - value
    * - total power
-     - 158.0 mW
+     - 159.2 mW (internal 97.9 mW, switching 4.9 mW, leakage 3.4 mW)
    * - macros
-     - 144.3 mW (91.3 mW from their Liberty, 53 mW set)
-   * - each two-port macro, 256x128, 256x32
-     - 6.4 mW, 6.3 mW, 3.3 mW
+     - 144.3 mW, with the 53 mW set for IR analysis
    * - clock tree, registers, other logic
-     - 6.6 mW, 4.0 mW, 3.1 mW
+     - 7.9 mW, 4.0 mW, 3.1 mW
    * - IR drop on ``VDD``
      - 8.36 mV (1.19%)
    * - IR drop on ``VSS``
-     - 9.66 mV (1.38%)
+     - 10.40 mV (1.49%)
    * - worst points
      - ``VDD`` at the credit table macro of bank 2, (174.9, 78.8); ``VSS`` at a CLK_NET tree buffer, (238.8, 58.9)
 
+The clock tree is SLVT since run signoff-3, and its power rose from 6.6 mW (run signoff-1, LVT) to 7.9 mW.
 The IR analysis is static, with ideal supplies on the M7 pin shapes. The macro figures rest on typical-only Liberty
 views, so the power and the IR drop are estimates.
 
 Hold repair
 ===========
 
-The hold-repair cells of run signoff-1 take 361.9 um² of the 11,611.5 um² of standard cells (3.12%), against a
+The hold-repair cells of run signoff-4 take 268.5 um² of the 11,421.1 um² of standard cells (2.35%), against a
 budget of 10%. The figures below are those of ``runs/hold_repair.txt``, which ``scripts/hold_repair.py`` writes
 from the final database with the FF views and the ``func`` constraints. A cell counts for ``shift`` when it leads
 to a scan input, and for the clock domain of the register that it reaches.
 
-.. list-table:: Hold-repair area (run signoff-1)
+.. list-table:: Hold-repair area (run signoff-4)
    :header-rows: 1
 
    * - mode and domain
      - cells
      - area
    * - ``func``, CLK_CORE
-     - 3,053
-     - 219.1 um²
+     - 2,186
+     - 156.4 um²
    * - ``func``, CLK_NET
-     - 736
-     - 53.6 um²
+     - 530
+     - 38.6 um²
    * - both modes, CLK_CORE
-     - 95
-     - 6.9 um²
+     - 78
+     - 5.7 um²
    * - ``shift``, CLK_CORE
-     - 991
-     - 71.8 um²
+     - 787
+     - 57.0 um²
    * - ``shift``, CLK_NET
-     - 142
-     - 10.1 um²
+     - 145
+     - 10.3 um²
    * - ``shift``, PCLK
-     - 6
-     - 0.4 um²
+     - 8
+     - 0.6 um²
 
 Timing budgets at the ports
 ===========================
@@ -341,7 +340,7 @@ all gated registers shift. Each scan flop inverts the shifted data, so a chain w
 The flop order is set after the clock tree is built, along the tree, so that most links stay within one leaf
 net, and the order of each chain is delivered with the netlist (``scan_chains_cts.json`` of the flow's build).
 
-.. list-table:: Scan chains (runs route-2 and signoff-1)
+.. list-table:: Scan chains (runs route-2 and signoff-4)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -409,7 +408,7 @@ each clock launching and capturing at time 0. The netlist, the SPEF and the SDC 
 OpenROAD session for each corner, with the sign-off's settings (propagated clocks, on-chip variation, recovery and
 gating checks), and the worst setup and hold slack must match the sign-off run within 1 ps.
 
-.. list-table:: Read-back of the views of run signoff-1
+.. list-table:: Read-back of the views of run signoff-4
    :header-rows: 1
    :widths: 22 52 14 12
 
@@ -424,25 +423,25 @@ gating checks), and the worst setup and hold slack must match the sign-off run w
    * - GDS, KLayout
      - 469.8 x 93.96 um, a label on a pin shape for each of the 731 pins
      - pass
-     - 3 s
+     - 4 s
    * - Liberty SS, TT, FF, OpenSTA
      - 116 checks on 49 inputs and 35 outputs at each corner. Input checks match the flat netlist within 0.01 ps
-       (tolerance 1 ps), outputs within 1.20, 1.13 and 1.03 ps (tolerance 3 ps).
+       (tolerance 1 ps), outputs within 1.21, 1.04 and 1.01 ps (tolerance 3 ps).
      - pass
-     - 94 to 105 s each
+     - 132 to 147 s each
    * - netlist, SPEF, ``func`` SDC
-     - worst setup -15.82, 125.34, 192.31 ps and hold 8.06, 0.46, -9.68 ps at SS, TT, FF, the sign-off figures
+     - worst setup 16.35, 146.36, 207.76 ps and hold 19.86, 13.70, 4.47 ps at SS, TT, FF, the sign-off figures
      - pass
-     - 57 to 68 s each
+     - 72 to 88 s each
    * - netlist, SPEF, ``shift`` SDC
-     - worst setup 4,344.67, 4,381.72, 4,403.23 ps and hold 8.06, 0.46, -9.68 ps, the sign-off figures
+     - worst setup 4,344.60, 4,381.86, 4,403.32 ps and hold 19.86, 13.70, 5.40 ps, the sign-off figures
      - pass
-     - 62 to 64 s each
+     - 79 to 88 s each
 
-The whole check took 352 s with two sessions at a time in run signoff-1. A copy of the LEF without the pin ``store_data[5]`` and a
-copy of the sign-off report with the ``func`` hold at FF moved by 4 ps each failed it, and so did a views folder
-without its GDS. Every session leaves 1,027 drivers without parasitics (1,025 in run route-2), the same in every mode and corner, and the
-check does not judge that count.
+The whole check took 480 s with two sessions at a time in run signoff-4, beside the release run. In run signoff-1,
+a copy of the LEF without the pin ``store_data[5]`` and a copy of the sign-off report with the ``func`` hold at FF
+moved by 4 ps each failed it, and so did a views folder without its GDS. Every session of run signoff-4 leaves
+1,049 drivers without parasitics, the same in every mode and corner, and the check does not judge that count.
 
 Known limits
 ============
@@ -479,20 +478,20 @@ Known limits
   ``scan_in[0]`` among them), so the worst ``shift`` hold on the route-2 views reads +24.7 ps at SS instead of
   -21.3 ps. The sign-off command and the read-back check time the block with copies of the sequential views that
   drop the condition, and a chip-level timing run must do the same.
-* The routed database of run signoff-1 holds 65,387 placed cells (11,611.5 um²), taps excluded, against the
-  estimate of about 50,000, at the smallest coalescer size of 16 entries. The tree, the repairs and about 5,000 hold
-  cells make the difference, and the cells fill the outline to 51.64%.
-* Setup misses by 15.8 ps at SS on one endpoint, the slot read word into the staging output register, and hold by
-  9.7 ps at FF on two endpoints in both modes (run signoff-1). The worst setup path carries 117 ps of clock skew
-  between the ungated register tree and the staging clock gate.
-* Slew is over the limit of 320 ps on 25, 19 and 27 pins at SS, TT and FF, worst 824 ps (run signoff-1). These are
-  the first links of the scan chains from their ``scan_in`` gates at the west edge and the select net of the PCLK
-  clock mux, which the functional case analysis holds constant.
-* CLK_CORE register skew is 208.0, 168.0 and 148.0 ps at SS, TT and FF against 80 ps, and insertion delay 556.3 ps
-  at SS against 350 ps (run signoff-1). The latest registers hang on the slot read clock gate. A chip-level tree
-  must allow for this latency, and the port budgets of the constraints follow it.
-* Credit bank 3 is clocked 8.1 ps late at SS against its window of -5 to 34 ps early (run signoff-1), so its setup
-  and hold figures rest on that offset and on the typical-only macro view.
+* The routed database of run signoff-4 holds 63,999 placed cells (11,421.1 um²), taps excluded, against the
+  estimate of about 50,000, at the smallest coalescer size of 16 entries. The tree, the repairs and the hold cells
+  make the difference, and the cells fill the outline to 51.20%.
+* Hold at FF has 4.5 ps of slack in ``func`` and 5.4 ps in ``shift`` (run signoff-4), about the 4 to 6 ps by which
+  hold inside a block can read worse when a chip times it flat at its top. A chip-level run should time the block
+  flat, or allow for that margin.
+* CLK_CORE register skew is 120.7, 104.1, 96.1 ps at SS, TT and FF against 80 ps, and the insertion delay 408.6 ps at SS
+  against 350 ps (run signoff-4). The latest registers hang on the slot read clock gate of word 4. A chip-level
+  tree must allow for this latency, and the port budgets of the constraints follow it.
+* At SS the credit banks are clocked up to 10.3 ps late against their window of -5 to 34 ps early, and slot
+  word 4 is up to 115.9 ps early against its bound of 96 ps, set by hold out of the macros (run signoff-4).
+  Their setup and hold figures rest on those offsets and on the typical-only macro view; slot word 4 has no offset
+  that meets both corners, and its read registers carry delay cells for hold at SS.
 
-The design is not signed off. The sign-off run of run signoff-1 ends in FAIL, and every miss above that carries a
-figure stands in the list of pending items with it.
+The block passes the full sign-off run (SIGNOFF PASS in run signoff-4, release 1.0). The clock tree items above are
+the project's own targets that the sign-off command does not measure; they stand in the list of pending items with
+their figures.

@@ -1,5 +1,5 @@
 cts-6: SLVT clock cells and a wider drive on the large clock gates
-================================================================
+==================================================================
 
 Run signoff-1 read the CLK_CORE insertion delay at 556.3 ps at SS on the extracted database, against 350 ps, and the
 register skew at 208.0 ps. The trace of its latest register (``g_word[3].u_read_data.q[87]``) at SS runs through

@@ -154,7 +154,34 @@ them, so a dash means that stage was not reached.
      - \-
      - 0 router violations
      - not read
+   * - signoff-3
+     - ``make signoff`` from a clean checkout: SLVT tree, ECO, trim (second attempt after DRT-1231), views, own checks
+     - +16.1 ps (extracted)
+     - 0
+     - +22.8 ps
+     - -2.6 ps (func and shift, FF, 1 endpoint)
+     - 0 at global route
+     - 0 router violations
+     - 11,418.8 um2
+   * - signoff-4
+     - signoff-3's build with a second trim, ``make signoff`` at release 1.0 (commit 23e49be): SIGNOFF PASS
+     - +16.3 ps (extracted)
+     - 0
+     - +22.8 ps
+     - +4.5 ps (func, FF)
+     - 0 at global route
+     - 0 router violations
+     - 11,421.1 um2
+   * - release-1.0
+     - ``signoff run --release`` beside signoff-4: SIGNOFF PASS, 29 checks
+     - as signoff-4
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of the last full run.
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of the last full run (signoff-4).
