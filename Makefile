@@ -256,6 +256,15 @@ final: $(FLOW_BUILD)/7_final.odb
 gds: $(FLOW_BUILD)/$(TOP).gds
 image: $(FLOW_BUILD)/4_place.png
 tree-image: $(FLOW_BUILD)/clock_tree.png
+
+# the clock tree cells of the final database by clock and role, and the worst setup and hold path of each mode
+# from the last sign-off run's timing reports; RUN names the run in the excerpts' header
+RUN ?= unnamed
+.PHONY: run-figures
+run-figures: $(FLOW_BUILD)/7_final.odb
+	python3 scripts/clock_buffers.py --odb $< --out build/clock_buffers >$(FLOW_BUILD)/clock_buffers.txt
+	python3 scripts/path_excerpts.py --timing $(SIGNOFF_RUN)/timing --run $(RUN) >$(FLOW_BUILD)/paths.txt
+	cat $(FLOW_BUILD)/clock_buffers.txt
 views: $(FLOW_BUILD)/views/$(TOP).lef
 
 # every view read back by the tool that takes it, against the sign-off run of the same database

@@ -220,6 +220,16 @@ them, so a dash means that stage was not reached.
      - \-
      - 0 router violations (both rounds)
      - \-
+   * - tree-study-1
+     - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
+       tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks

@@ -471,7 +471,47 @@ def tool_cases(args, folder):
     ]
 
 
-GROUPS = [scan_cases, hold_repair_cases, clock_tree_cases, reset_cases, floorplan_cases, utilization_cases, vt_mix_cases, tool_cases]
+def report_cases(args, folder):
+    """The two report writers: the clock buffer count and the worst path excerpts."""
+    work = folder / "reports"
+    timing = work / "timing"
+    path = ("Startpoint: a_reg (rising edge-triggered flip-flop clocked by CLK_CORE)\n"
+            "Endpoint: b_reg (rising edge-triggered flip-flop clocked by CLK_CORE)\n"
+            "Path Group: CLK_CORE\nPath Type: {kind}\n\n"
+            "Fanout       Cap      Slew     Delay      Time   Description\n" + "-" * 85 + "\n"
+            "                    0.0100    0.0000    0.0000 ^ a_reg/CLK (SDFHx1_ASAP7_75t_L)\n"
+            "     1    1.0000    0.0100    0.0500    0.0500 v a_reg/QN (SDFHx1_ASAP7_75t_L)\n"
+            "                    0.0100    0.0000    0.0500 v b_reg/D (SDFHx1_ASAP7_75t_L)\n"
+            "                                        0.0500   data arrival time\n\n"
+            "                                        0.0400   data required time\n" + "-" * 85 + "\n"
+            "                                        {slack}   slack (MET)\n\n")
+    for mode in ("func", "shift"):
+        for corner in ("SS", "TT", "FF"):
+            for kind, name in (("max", "setup"), ("min", "hold")):
+                report = timing / mode / corner / f"{name}.rpt"
+                report.parent.mkdir(parents=True, exist_ok=True)
+                report.write_text(path.format(kind=kind, slack="0.0100") + path.format(kind=kind, slack="0.0050"))
+    broken = work / "timing_broken"
+    shutil.rmtree(broken, ignore_errors=True)
+    shutil.copytree(timing, broken)
+    hold = broken / "shift" / "FF" / "hold.rpt"
+    hold.write_text(hold.read_text().replace("slack (MET)", "slack", 1))
+    return [
+        Case("clock_buffers placed", check("clock_buffers", "--odb", args.odb, "--out", work / "buffers"), False,
+             output=r"^CLK_CORE +\d+ buffers and other cells, +\d+ clock gates, 1 mux"),
+        Case("clock_buffers missing database", check("clock_buffers", "--odb", folder / "missing.odb", "--out", work / "missing"),
+             True, [r"^cannot run: no database"]),
+        Case("path_excerpts good", check("path_excerpts", "--timing", timing, "--run", "selftest"), False,
+             output=r"^== shift hold, worst at SS: slack \+5\.0 ps$"),
+        Case("path_excerpts path without slack", check("path_excerpts", "--timing", broken, "--run", "selftest"), True,
+             [r"shift/FF/hold\.rpt: a path without a slack line$"]),
+        Case("path_excerpts missing report", check("path_excerpts", "--timing", work / "none", "--run", "selftest"), True,
+             [r"^no report .*func/SS/setup\.rpt$"]),
+    ]
+
+
+GROUPS = [scan_cases, hold_repair_cases, clock_tree_cases, reset_cases, floorplan_cases, utilization_cases, vt_mix_cases, tool_cases,
+          report_cases]
 
 
 def run_group(group, args, folder):
