@@ -183,31 +183,28 @@ close $timing
 
 # A pin that the router finds without an access point stops it (DRT-1231), on a net that the
 # trim did not change: in run signoff-3 the pin kept its preferred access point in the database
-# and had no new or moved neighbour, and the router had ripped its net up in its third pass. The
-# flow then runs the trim again, and the cells of the pins listed from the earlier attempts lose
-# the wires of their nets here, so that the router routes those nets from the start.
+# and had no new or moved neighbour, and in run signoff-5 three attempts that routed the nets of
+# the cells at such pins again stopped on three other pins. After such a stop the flow runs the
+# round again with TRIM_FULL_REROUTE=1, and every net loses its wires here, so that the router
+# routes the whole block from its guides, as the ECO does.
+set full_reroute [expr {[info exists ::env(TRIM_FULL_REROUTE)] ? $::env(TRIM_FULL_REROUTE) : 0}]
+if {$full_reroute ni {0 1}} {
+  error "trim: TRIM_FULL_REROUTE is '$full_reroute', not 0 or 1"
+}
 set listed 0
-if {[info exists ::env(TRIM_REROUTE)] && [file exists $::env(TRIM_REROUTE)]} {
-  set list [open $::env(TRIM_REROUTE)]
-  foreach pin_name [split [read $list] \n] {
-    if {$pin_name eq ""} {
+if {$full_reroute} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} {
       continue
     }
-    set inst [$block findInst [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]]
-    if {$inst eq "NULL"} {
-      error "trim: no cell for the listed pin $pin_name"
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr listed
-      }
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr listed
     }
   }
-  close $list
+  puts "trim round $round: every net routed again from its guides after DRT-1231 in the attempt before ($listed more nets lost their wires)"
 }
-puts "trim round $round: $listed nets of cells listed by earlier attempts routed again"
 
 set drc_report [report_file 6_trim${round}_drc.rpt]
 detailed_route -output_drc $drc_report -droute_end_iter $::env(ROUTE_ITERATIONS) -verbose 1
