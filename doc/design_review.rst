@@ -239,11 +239,13 @@ the runs that measured its cause and the effect of its fix.
        the guides. That reroute moves every path by a few picoseconds, so a trim follows on the ECO's extracted
        database and routes only the nets that it changes. A pin that stops the router without an access point in a
        trim (DRT-1231, seen once on a net that the trim had not changed, whose pin kept its access point and had no
-       new neighbour) sends its cell's nets back to the router in another attempt. Both are stages of ``make
-       signoff`` and the final database is the repaired one.
+       new neighbour) sends the round back to the router once more, with every net routed again from its guides
+       (in run signoff-5 three attempts that rerouted only the nets at such pins stopped on three different pins).
+       Both are stages of ``make signoff`` and the final database is the repaired one.
      - Run signoff-1 (full reroute, 0 violations). Run trim-1 (65,417 of 66,432 nets kept their wires). Run
        signoff-3 (the DRT-1231 and its second attempt, 0 violations). Run signoff-4 (a second trim, 0 violations,
-       hold met at every corner, SIGNOFF PASS).
+       hold met at every corner, SIGNOFF PASS). Run signoff-5 (DRT-1231 in three attempts; the full reroute of
+       the second attempt since commit 770d9c3).
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate
@@ -316,7 +318,9 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - Taps sized in the balance. A 50-ps FF window for the skew stage was tried and dropped, so padding at FF stays
        the main balance of the last tap region.
      - Run route-3 (window 30 ps: 531 padding buffers, the latest register at SS behind one, skew 32.7 ps at FF). Run
-       route-4 (window 50 ps: 4 padding buffers, skew 73.5 ps at FF). Open: the padding is not the exception.
+       route-4 (window 50 ps: 4 padding buffers, skew 73.5 ps at FF). Run signoff-5 (window 30 ps with the group
+       floor: 463 of 1,583 CLK_CORE buffers and 256 of 573 CLK_NET buffers are padding). Open: the padding is not the
+       exception.
    * - T5
      - The placement estimate reads every clock wire at 33 ohm per um, while the trunk runs on M6, so it does not
        rank the registers as global routing does.
@@ -330,7 +334,8 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - moderate
      - The repair after the tree and the ECO repair the gating checks. Sign-off equivalence takes clock gates as
        enables and allows cloned gates.
-     - Open: equivalence and crossings on a final netlist with the copies come with release 1.1.
+     - Open: equivalence and crossings on a final netlist with the copies come with release 1.1, which run
+       signoff-5 did not reach.
    * - T7
      - The tool's builder moved the PCLK mux 200 um from its pin and left the pin's wire unbuffered (624 ps of slew at
        SS), PCLK registers saw 98.5 ps of clock slew at TT, and insertion reached 356.9 ps at global route.
@@ -351,8 +356,10 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - Leaves and macro buffers keep ``BUFx6f`` at least, and group buffers, which drive the gates' 6.4-fF clock
        pins, ``BUFx12f``.
      - Run route-3 (70.4 ps at a macro clock pin behind a ``BUFx4f``). Run route-4 (macro pins 49.8 ps, register
-       pins 59.6 ps, gate pins 93.6 ps at TT behind ``BUFx6f`` groups). The group floor at placement only (gate
-       pins 49.7 ps worst, run route-4); routed with release 1.1.
+       pins 59.6 ps, gate pins 93.6 ps at TT behind ``BUFx6f`` groups). The group floor at placement (gate pins
+       49.7 ps worst, run route-4). Run signoff-5, routed with the floor, after the ECO: registers 45.4 ps worst,
+       three gate clock pins 62.5 to 63.2 ps behind one ``BUFx16f`` group. Open: the ECO repairs only register
+       clock pins.
    * - T10
      - The skew budget's parts did not hold on the first trial (trunk 12.5 ps, taps 33.5 ps), and the budget left
        out the SRAM loads and the padding buffers.
@@ -364,8 +371,8 @@ through the plan with timing sessions of their own, and gave T1 to T12.
        CLK_CORE mux through a repeater chain built for the mux at its pin.
      - minor
      - The muxes stay at their pins, where placement built the scan clock's repeaters.
-     - Run route-3 (shift hold -5.9 ps at FF before the ECO). The scan shift simulation on the final database comes
-       with release 1.1.
+     - Run route-3 (shift hold -5.9 ps at FF before the ECO). Run signoff-5 (shift hold +0.6 ps at FF on the ECO
+       database, before the trim). Open: the scan shift simulation on a final database comes with release 1.1.
    * - T12
      - The documents and the scripts disagreed on the slot window of the SRAM clock stage and on the gate count.
      - minor

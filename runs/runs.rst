@@ -220,6 +220,16 @@ them, so a dash means that stage was not reached.
      - \-
      - 0 router violations (both rounds)
      - \-
+   * - signoff-5
+     - the release 1.1 run: clean clone of 8a361dc, routed and through the ECO, stopped in the first trim round
+       (DRT-1231 in all three attempts); clock tree report PASS on the routed and ECO databases, utilization 49.90%
+     - -14.8 ps (ECO database, extracted)
+     - not recorded
+     - not recorded
+     - +0.6 ps (shift, FF, ECO database)
+     - 0 at global route
+     - 0 router violations (route and ECO)
+     - 10,866.3 um2 (ECO database)
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF
@@ -233,4 +243,4 @@ them, so a dash means that stage was not reached.
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4 and the routed layout of the last full run (signoff-4).
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the last full run (signoff-4) and the CLK_CORE tree of route-3.

@@ -19,13 +19,16 @@ clock tree report, on CLK_CORE register skew (120.7 ps at SS against 80), insert
 
 Since release 1.0 the flow builds its clock trees itself, by the structure that the specification plans (sections
 Tree plan and Delay and skew budget): a binary CLK_CORE trunk to eight taps, branch, group, gate and leaf levels,
-clock gates copied for each part of their registers, and the SRAMs on branch buffers of their own. On its routed,
-extracted database (run route-3) the clock tree report passes: CLK_CORE skew 44.6, 34.2 and 32.7 ps at SS, TT and
-FF, the latest register at 316.6 ps at SS, and every SRAM offset inside its window at both corners. The flow as it
-stands adds what run route-4 showed to be needed (PCLK built the same way, floors on the sizes of leaves, groups and
-macro buffers for the clock slew limit); those changes have been routed only in part, and the tree has not yet been
-through the ECO, the trims and the final stage, so it is not signed off. Release 1.1 will be one uninterrupted
-`make signoff` on a clean clone with it. Figures that rest on the typical-only SRAM views carry a 10%
+clock gates copied for each part of their registers, PCLK and CLK_NET built the same way, and the SRAMs on branch
+buffers of their own. Run signoff-5, a clean clone of commit 8a361dc meant as release 1.1, routed it whole and took
+it through the ECO: the clock tree report passes on the routed and on the ECO's extracted databases (CLK_CORE skew
+54.2, 47.4 and 45.4 ps at SS, TT and FF, the latest register at 326.1 ps at SS, every SRAM offset inside its
+window). The run then stopped in the first trim round on DRT-1231, in all three attempts the flow allowed; the trim
+now routes the whole block again after such a stop (commit 770d9c3), and release 1.1 has to run again from a clean
+clone. On the ECO's database the utilization check fails (49.90% against 52 +- 1%), since the new tree needs about
+550 um2 less than the builder's. The clock tree report, judged on no final database yet, and the utilization stand
+in signoff/pending. Release 1.0 stays as it is, and main is not
+signed off. Figures that rest on the typical-only SRAM views carry a 10%
 derate and are estimates. Departures from the specification's general rules and the known weaknesses are listed in
 the integration notes, section Known limits.
 
@@ -34,7 +37,7 @@ or a failing test, and is listed here with it. None has been made.
 
 ## Targets and results
 
-Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says otherwise.
+Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says otherwise; those of run signoff-5 are of the structured tree before the trim, which is not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -46,13 +49,13 @@ Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says oth
 | setup, both modes, SS, TT, FF, routed | 0 ps | `func` +16.3, +146.4, +207.8 ps; `shift` +4,344.6, +4,381.9, +4,403.3 ps | run `signoff-4` |
 | hold, both modes, SS, TT, FF, routed | 0 ps | `func` +19.9, +13.7, +4.5 ps; `shift` +19.9, +13.7, +5.4 ps | run `signoff-4` |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner | run `signoff-4` |
-| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 120.7, 104.1, 96.1 ps (open), CLK_NET 43.2, 32.3, 29.6 ps at SS, TT, FF; structured tree, routed: CLK_CORE 44.6, 34.2, 32.7 ps, CLK_NET 42.0, 31.5, 28.9 ps | runs `signoff-4`, `route-3` |
-| insertion delay | 350 ps | CLK_CORE 408.6, 330.5, 291.4 ps at SS, TT, FF (open at SS); CLK_NET and PCLK pass; structured tree, routed: CLK_CORE 316.6, 248.5, 216.9 ps, CLK_NET 251.9 ps and PCLK 334.1 ps at SS | runs `signoff-4`, `route-3` |
+| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 120.7, 104.1, 96.1 ps (open), CLK_NET 43.2, 32.3, 29.6 ps at SS, TT, FF; structured tree on the ECO database: CLK_CORE 54.2, 47.4, 45.4 ps, CLK_NET 44.6, 42.3, 42.3 ps | runs `signoff-4`, `signoff-5` |
+| insertion delay | 350 ps | CLK_CORE 408.6, 330.5, 291.4 ps at SS, TT, FF (open at SS); CLK_NET and PCLK pass; structured tree on the ECO database: CLK_CORE 326.1, 263.0, 231.9 ps, CLK_NET 253.3 ps and PCLK 262.7 ps at SS | runs `signoff-4`, `signoff-5` |
 | port skew and clock slew | sign-off limits | pass; clock slew 48.0 ps worst at TT | run `signoff-4` |
-| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; at SS credit banks -10.3 to -5.7 ps against -5 to 34, slot word 4 114.0 to 115.9 ps against at most 96 (open); structured tree, routed: every macro inside at SS and FF | runs `signoff-4`, `route-3` |
+| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; at SS credit banks -10.3 to -5.7 ps against -5 to 34, slot word 4 114.0 to 115.9 ps against at most 96 (open); structured tree on the ECO database: every macro inside at SS and FF, least room 2.2 ps (credit banks) and 3.3 ps (slots) at FF | runs `signoff-4`, `signoff-5` |
 | hold-repair area | 10% of standard-cell area | 2.35% (268.5 um2; func 200.6, shift 73.5 um2) | run `signoff-4` |
 | SLVT share | 25% of cells | 8.01% (5,128 cells) | run `signoff-4` |
-| utilization on the routed database | 52% at 5:1 | 51.20%, die 469.8 x 93.96 um (44,142 um2), 63,999 placed cells | run `signoff-4` |
+| utilization on the routed database | 52% at 5:1 | 51.20%, die 469.8 x 93.96 um (44,142 um2), 63,999 placed cells; structured tree on the ECO database: 49.90% (open) | runs `signoff-4`, `signoff-5` |
 | scan shift through every chain, four-state reset | no mismatch, no unknown output | pass (24 chains), pass | run `signoff-4` |
 | power, static IR drop | 3% per rail | 159.2 mW at TT on the workload; 1.19% on VDD, 1.49% on VSS | run `signoff-4` |
 | DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `signoff-4` |
@@ -70,7 +73,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in place from `$FLOW_HOME/platforms/
 | `make bench` | all testbench runs in Verilator |
 | `make model` | the two Murphi models of the credit protocol |
 | `make formal` | the SBY proof that the surviving control mutant is equivalent at the ports (also part of `make signoff`) |
-| `make place`, `make cts`, `make route`, `make eco`, `make trim`, `make final`, `make gds`, `make views`, `make tree-image` | the flow stage by stage, into `build/flow`; the clock trees (SLVT) are built by the flow's own script in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner, repairs slew, hold and setup, splits slow clock leaves and routes the block again from its guides; the trim then runs in rounds, at most three, each on the extracted database of the round before while an endpoint is under its margins, repairing what is left and routing only the nets that it changes; `make tree-image` draws the CLK_CORE tree of the final database |
+| `make place`, `make cts`, `make route`, `make eco`, `make trim`, `make final`, `make gds`, `make views`, `make tree-image` | the flow stage by stage, into `build/flow`; the clock trees (SLVT) are built by the flow's own script in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner, repairs slew, hold and setup, splits slow clock leaves and routes the block again from its guides; the trim then runs in rounds, at most three, each on the extracted database of the round before while an endpoint is under its margins, repairing what is left and routing only the nets that it changes (the whole block again if the router stops on a pin without an access point); `make tree-image` draws the CLK_CORE tree of the final database |
 | `make run-figures RUN=name` | the clock tree cells of the final database by clock and role (`scripts/clock_buffers.py`) and the worst setup and hold path of each mode from the sign-off run's timing reports (`scripts/path_excerpts.py`), into `build/flow/clock_buffers.txt` and `build/flow/paths.txt` |
 | `make signoff` | every stage to GDS and the hand-off views, then the full `signoff` run (recorded in runs/signoff.csv), the read-back of every view (`make views-check`) and the project's own checks, with the hold-repair report in `build/flow/hold_repair.txt` |
 
