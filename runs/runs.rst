@@ -243,4 +243,4 @@ them, so a dash means that stage was not reached.
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the last full run (signoff-4) and the CLK_CORE tree of route-3.
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the last full run (signoff-4) and the CLK_CORE trees of route-3 and of signoff-5's ECO database.

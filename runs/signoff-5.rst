@@ -94,6 +94,10 @@ more). The entry arrival after the clock pins is 1.8 ps at SS for CLK_CORE and P
      - 11 (5)
      - root 1, repeaters 5, taps 2, branches 7, groups 7, ungated group 1, leaves 12
 
+runs/signoff-5_clock_tree.png draws the CLK_CORE tree of ``6_eco`` over its placement (written by
+``flow/clock_tree_image.py``, which ``make tree-image`` runs on the final database): the trunk along the strip's
+middle, the eight taps, the branches, groups, gates and leaves, the SRAM branch and clock buffers and the padding.
+
 Padding is 29% of the CLK_CORE buffers and 45% of CLK_NET's: the skew stage's FF pass, with its 30-ps window,
 still does much of the balance (3 padding buffers at SS, 716 at FF, in the tree stage). The count on ``6_route``
 was the same less the ECO's 30 leaf splits.
