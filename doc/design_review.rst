@@ -244,8 +244,9 @@ the runs that measured its cause and the effect of its fix.
        Both are stages of ``make signoff`` and the final database is the repaired one.
      - Run signoff-1 (full reroute, 0 violations). Run trim-1 (65,417 of 66,432 nets kept their wires). Run
        signoff-3 (the DRT-1231 and its second attempt, 0 violations). Run signoff-4 (a second trim, 0 violations,
-       hold met at every corner, SIGNOFF PASS). Run signoff-5 (DRT-1231 in three attempts; the full reroute of
-       the second attempt since commit 770d9c3).
+       hold met at every corner, SIGNOFF PASS). Run signoff-5 (DRT-1231 in three attempts; then, at commit
+       770d9c3 in the same build, the full reroute of the second attempt: 0 violations, hold -5.1 ps at FF after
+       extraction, so a second round ran).
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate

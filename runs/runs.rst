@@ -222,7 +222,8 @@ them, so a dash means that stage was not reached.
      - \-
    * - signoff-5
      - the release 1.1 run: clean clone of 8a361dc, routed and through the ECO, stopped in the first trim round
-       (DRT-1231 in all three attempts); clock tree report PASS on the routed and ECO databases, utilization 49.90%
+       (DRT-1231 in all three attempts); clock tree report PASS on the routed and ECO databases, utilization 49.90%;
+       resumed at 770d9c3 in the same build: round 1 routed in full (0 violations), round 2 in full again at the end
      - -14.8 ps (ECO database, extracted)
      - not recorded
      - not recorded

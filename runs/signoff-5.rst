@@ -24,6 +24,34 @@ Commit 770d9c3 changes the retry: after DRT-1231 the round's second and last att
 and routes the whole block again from its guides, as the ECO does, which has not met DRT-1231 in any run; the
 round's plans on its extracted database then see what that reroute moved.
 
+The same clone was then advanced to 770d9c3 and ``make signoff`` ran again in the same build (from 03:52): every
+stage up to the trim matched its stamp and was kept, and the first trim round ran again, as a test of the new retry.
+Its first attempt stopped on the same pin as before, and the second routed all 61,798 nets from their guides with 0
+violations (70 minutes for the attempt, 58 of them in detailed routing, peak 32.1 GB):
+
+.. code-block:: text
+
+   trim round 1, attempt 1: DRT-1231 at u_network.u_net_transmit.g_pending\[0\].data\[96\]_reg/SE
+   trim round 1: 187 cells added (3 delay cells from the plans, 1 hold buffers, 183 slew and setup buffers), 16 resized, 0 moved
+   trim round 1: every net routed again from its guides after DRT-1231 in the attempt before (61480 more nets lost their wires)
+   trim round 1: 61798 nets routed again, 0 violations
+   6_trim1, planned:
+   trim margins func FF: 4 hold endpoints under 5 ps (worst -5.1 ps), 0 setup endpoints under 10 ps (worst 228.1 ps)
+   trim margins func SS: 0 hold endpoints under 5 ps (worst 9.7 ps), 0 setup endpoints under 10 ps (worst 17.6 ps)
+   trim margins func TT: 1 hold endpoints under 5 ps (worst 0.5 ps), 0 setup endpoints under 10 ps (worst 170.2 ps)
+   trim margins shift FF: 4 hold endpoints under 5 ps (worst -5.1 ps), 0 setup endpoints under 10 ps (worst 4399.8 ps)
+
+The reroute moved hold as the ECO's reroute does: the round's repair had read +5.1 ps at FF on its unextracted
+estimate, and its extracted database read -5.1 ps on four endpoints (setup at SS went from -14.8 to +17.6 ps). So the
+second round ran, on the cheap path (23 cells added, 42 nets to route). Its first attempt stopped on the same pin once more (``u_network.u_net_transmit.g_pending[0].data[96]_reg/SE``),
+so its second attempt took the wires off every net again; that attempt was still routing when the session ended.
+On this build the cheap path now fails on that one pin in every round, so each round costs a full reroute (about
+70 minutes) and the hold that the reroute moves, and the third round may end with endpoints under the trim's margins
+(the flow then warns and sign-off judges). Why that scan-enable pin loses its access points under the kept wires
+of the other nets, while a full reroute reaches it, was not found. The rest of ``make signoff``
+(final stage, GDS, views, the sign-off command and the own checks) did not run before the session's end, and none of
+it would have made a release, since the build is not one uninterrupted run of one commit.
+
 The structured tree, routed
 ---------------------------
 
@@ -158,6 +186,5 @@ sign-off limits is a maximum, so a smaller outline at 5:1 (about 460 x 92 um for
 new floorplan and placement and was not made. The trim and final stages add a few tens of um2, which does not reach
 51%.
 
-Not run: the trim rounds to their end, the final stage, GDS, the views, the sign-off command, the views read-back,
-``make formal`` and the own checks on a final database, so no sign-off figure, workload power or path excerpt of
-the structured tree exists yet.
+Not run: the final stage, GDS, the views, the sign-off command, the views read-back, ``make formal`` and the own
+checks on a final database, so no sign-off figure, workload power or path excerpt of the structured tree exists yet.

@@ -24,8 +24,8 @@ buffers of their own. Run signoff-5, a clean clone of commit 8a361dc meant as re
 it through the ECO: the clock tree report passes on the routed and on the ECO's extracted databases (CLK_CORE skew
 54.2, 47.4 and 45.4 ps at SS, TT and FF, the latest register at 326.1 ps at SS, every SRAM offset inside its
 window). The run then stopped in the first trim round on DRT-1231, in all three attempts the flow allowed; the trim
-now routes the whole block again after such a stop (commit 770d9c3), and release 1.1 has to run again from a clean
-clone. On the ECO's database the utilization check fails (49.90% against 52 +- 1%), since the new tree needs about
+now routes the whole block again after such a stop (commit 770d9c3, which in the same build routed the first round
+with 0 violations), and release 1.1 has to run again from a clean clone. On the ECO's database the utilization check fails (49.90% against 52 +- 1%), since the new tree needs about
 550 um2 less than the builder's. The clock tree report, judged on no final database yet, and the utilization stand
 in signoff/pending. Release 1.0 stays as it is, and main is not
 signed off. Figures that rest on the typical-only SRAM views carry a 10%
