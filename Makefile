@@ -146,25 +146,11 @@ $(FLOW_BUILD)/6_eco.spef: $(STAMPS)/extract_eco
 $(TRIM1_PLANS) &: $(STAMPS)/trim1_plan
 	$(call hold_plans,6_eco,trim1_plan,flow/trim_plan.tcl)
 
-# A pin without an access point stops the router (DRT-1231). Rerouting the nets of the cells at
-# such pins served once in runs signoff-3, signoff-4 and trim-2, but in run signoff-5 three
-# attempts so stopped on three different scan-enable pins, none of them on a changed net. The
-# round therefore runs at most twice: the second attempt takes the wires off every net and routes
-# the whole block again from its guides, as the ECO does, which has not met DRT-1231 in any run.
-# The round's plans on its extracted database then see what that reroute moved. $(1) is the round.
+# The round routes the whole block again from its guides. Routing only the nets that it changed
+# stopped on a pin without an access point (DRT-1231) in the first attempt of every round on
+# record (runs signoff-3, signoff-4, trim-2 and both rounds of signoff-5). $(1) is the round.
 define trim
-	(: >$(FLOW_BUILD)/trim$(1)_drt1231.txt; \
-	for attempt in 1 2; do \
-	  if TRIM_ROUND=$(1) TRIM_FULL_REROUTE=$$(( attempt - 1 )) FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) \
-	    $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim$(1).log; then \
-	    exit 0; \
-	  fi; \
-	  cp $(LOGS)/6_trim$(1).log $(LOGS)/6_trim$(1)_attempt_$$attempt.log; \
-	  pins=$$(sed -n 's/.*ERROR DRT-1231\] Pin \([^ ]*\) does not have access point.*/\1/p' $(LOGS)/6_trim$(1).log); \
-	  if [ -z "$$pins" ]; then exit 1; fi; \
-	  echo "trim round $(1), attempt $$attempt: DRT-1231 at $$pins" | tee -a $(FLOW_BUILD)/trim$(1)_drt1231.txt; \
-	done; \
-	exit 1)
+	TRIM_ROUND=$(1) FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim$(1).log
 endef
 
 # endpoints under the trim's margins in the six sessions of plan $(1), or a failure where a session
@@ -197,7 +183,7 @@ define trim_round
 	$(call trim,$(1)); \
 	EXTRACT_INPUT=6_trim$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract_trim$(1).log; \
 	$(call hold_plans,6_trim$(1),trim$(word $(1),2 3 4)_plan,flow/trim_plan.tcl); \
-	{ cat $(FLOW_BUILD)/trim$(1)_drt1231.txt; grep "^trim round" $(LOGS)/6_trim$(1).log; \
+	{ grep "^trim round" $(LOGS)/6_trim$(1).log; \
 	  echo "6_trim$(1), planned:"; grep -h "^trim margins" $(LOGS)/6_trim$(word $(1),2 3 4)_plan_*.log; } >>$$report.new; \
 	mv $$report.new $$report)
 endef

@@ -331,7 +331,7 @@ set core_tree [build_below_taps clock_core $level_nets $tap_xs $registers $gates
 # at SS and, at the ratio of the tree's delays between the corners, at FF. A buffer on the
 # tree's net itself would load it with a long wire and delay the registers on that net.
 set sram_depths [dict create \
-  credit_stage [list [lmap cell [dict get $core_tree branch] {[$cell findITerm Y] getNet}] 15.0] \
+  credit_stage [list [lmap cell [dict get $core_tree tap] {[$cell findITerm Y] getNet}] 15.0] \
   slot_buffer [list $trunk_level_nets(2) 80.0] \
   staging_queue [list $trunk_level_nets(2) 60.0] \
   receive_buffer [list $trunk_level_nets(1) 95.0] \

@@ -34,13 +34,17 @@ set_global_routing_layer_adjustment $min_routing_layer-M5 0.25
 set_global_routing_layer_adjustment M6-$max_routing_layer 0.15
 global_route -start_incremental
 
-# Clock leaves whose routed wire leaves a register clock pin over 50 ps (the limit is 60 ps at
-# TT) get a second driver beside their far half. The slew of these leaves is built in wires
-# that the router took on M2 to M4 and around congested rows, which no placement estimate
-# shows (run cts-4), so they are found here on the extracted route.
+# Clock nets whose routed wire leaves a register or clock gate clock pin over 50 ps (the limit
+# is 60 ps at TT) get a second driver beside their far half. The slew of these nets is built in
+# wires that the router took on M2 to M4 and around congested rows, which no placement estimate
+# shows (runs cts-4 and signoff-5), so they are found here on the extracted route.
 set_cmd_units -time ps -capacitance fF
+set clock_sinks [all_registers -clock_pins]
+foreach cell [get_cells -filter "ref_name =~ ICG*" *] {
+  lappend clock_sinks {*}[get_pins -of_objects $cell -filter "lib_pin_name == CLK"]
+}
 set slow_leaves {}
-foreach pin [all_registers -clock_pins] {
+foreach pin $clock_sinks {
   if {[get_property [get_cells -of_objects $pin] ref_name] in $macro_masters} {
     continue
   }

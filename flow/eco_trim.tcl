@@ -2,10 +2,9 @@
 # little: in run signoff-1 the ECO's estimate read setup +0.3 ps at SS and hold +5.0 ps at FF,
 # and sign-off then read -15.8 ps and -9.7 ps on three endpoints. The trim works on the
 # extracted ECO database: it repairs what the reroute left, with the margins of the ECO, and
-# routes only the nets that it changes, so that the rest of the block keeps its wires. It runs
-# in rounds, each on the extracted database of the round before, because a round's own new nets
-# are timed without wires until they are routed (in run signoff-3 the first round's slew
-# buffers left hold 2.6 ps short at FF on one endpoint).
+# routes the block again. It runs in rounds, each on the extracted database of the round
+# before, because a round's own new nets are timed without wires until they are routed (in run
+# signoff-3 the first round's slew buffers left hold 2.6 ps short at FF on one endpoint).
 set round [expr {[info exists ::env(TRIM_ROUND)] ? $::env(TRIM_ROUND) : ""}]
 if {$round ni {1 2 3}} {
   error "trim: round '$round' (TRIM_ROUND) is not 1, 2 or 3"
@@ -123,8 +122,7 @@ foreach inst $locked {
 }
 check_placement -verbose
 
-# The nets of every new, resized or moved cell lose their wires and are routed again; every
-# other net keeps its routed wires.
+# new, resized and moved cells
 set changed_nets {}
 set added 0
 set planned 0
@@ -158,52 +156,28 @@ foreach inst [$block getInsts] {
     }
   }
 }
-# The incremental global route has already taken the wires off the nets that the edits
-# changed; any other net of a changed cell loses its wires here.
 global_route -end_incremental
-set destroyed 0
-dict for {name net} $changed_nets {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
-set unrouted 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
-    incr unrouted
-  }
-}
 puts "trim round $round: $added cells added ($planned delay cells from the plans, $hold_buffers hold buffers,\
   [expr {$added - $planned - $hold_buffers}] slew and setup buffers), $resized resized, $moved moved"
-puts "trim round $round: [dict size $changed_nets] nets on them ($destroyed lost their wires here), $unrouted nets to route"
+puts "trim round $round: [dict size $changed_nets] nets on them"
 report_worst "trim round $round after repair, new nets unextracted:"
 close $timing
 
-# A pin that the router finds without an access point stops it (DRT-1231), on a net that the
-# trim did not change: in run signoff-3 the pin kept its preferred access point in the database
-# and had no new or moved neighbour, and in run signoff-5 three attempts that routed the nets of
-# the cells at such pins again stopped on three other pins. After such a stop the flow runs the
-# round again with TRIM_FULL_REROUTE=1, and every net loses its wires here, so that the router
-# routes the whole block from its guides, as the ECO does.
-set full_reroute [expr {[info exists ::env(TRIM_FULL_REROUTE)] ? $::env(TRIM_FULL_REROUTE) : 0}]
-if {$full_reroute ni {0 1}} {
-  error "trim: TRIM_FULL_REROUTE is '$full_reroute', not 0 or 1"
-}
-set listed 0
-if {$full_reroute} {
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} {
-      continue
-    }
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr listed
-    }
+# Every net loses its wires here and the router routes the whole block from its guides, as
+# the ECO does. With the other nets' wires kept, the router stopped on a pin without an access
+# point (DRT-1231) in every round on record, on nets that the trim did not change.
+set rerouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
   }
-  puts "trim round $round: every net routed again from its guides after DRT-1231 in the attempt before ($listed more nets lost their wires)"
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
+  }
 }
 
 set drc_report [report_file 6_trim${round}_drc.rpt]
@@ -214,6 +188,6 @@ if {[file exists $drc_report]} {
   set violations [regexp -all -line {^violation type:} [read $drc]]
   close $drc
 }
-puts "trim round $round: [expr {$unrouted + $listed}] nets routed again, $violations violations"
+puts "trim round $round: $rerouted nets routed again from their guides, $violations violations"
 
 write_stage 6_trim$round

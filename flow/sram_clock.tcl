@@ -6,13 +6,15 @@ read_stage 5_1_skew
 # at SS. This stage checks the offsets at FF, ahead of the mean CLK_CORE register arrival,
 # against the window of each macro group less 5 ps on each side, and steps the macro buffer of
 # a macro outside it. The slots are held to 58 ps at FF, since their SS window ends at 96 ps
-# and the tree's delays at SS are about 1.5 times those at FF. This session loads FF alone,
+# and the tree's delays at SS are about 1.5 times those at FF. The credit banks are held to
+# 25 ps at FF, since their SS window ends at 34 ps and on the tap nets they come 2 to 4 ps
+# later at SS than at FF (run tree-study-1). This session loads FF alone,
 # because with both corners loaded the arrivals of a pin would be the slow ones.
 if {$corners ne "FF"} {
   error "the SRAM clock stage needs FLOW_CORNERS=FF, not $corners"
 }
 set offset_windows {
-  credit_stage {0.0 15.0}
+  credit_stage {5.0 25.0}
   slot_buffer {44.0 58.0}
   staging_queue {15.0 140.0}
   receive_buffer {51.0 200.0}
