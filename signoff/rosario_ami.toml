@@ -76,7 +76,7 @@ reason = "the top bit of a Gray read pointer equals the top bit of its binary co
 [[crossing]]
 scheme = "qualified"
 from = ["u_network.*.g_entry*.word*_reg"]
-reason = "FIFO words are written a cycle before the write pointer moves and are read only once the synchronized pointer shows them"
+reason = "FIFO words are written at the edge that moves the write pointer and are read only after that pointer has passed the two-flop synchronizer of the read clock"
 
 # busy flag
 [[crossing]]
