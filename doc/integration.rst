@@ -43,9 +43,12 @@ with a ``BUFx12f_ASAP7_75t_L`` at the pins, against 408.6 ps with ``BUFx2`` (run
 extracted). The clock tree report gives, beside each clock's insertion, the arrival at the first cell after the pin
 (1.8 ps at SS for CLK_CORE in run route-3), so that the chip can take out the driver and the pin's wire.
 
-Every functional clock must run while any reset is asserted and for the whole of the init walk. The three resets
-are active low, may assert at any time without reference to a clock and are synchronized inside the block. They may
-be asserted in any order and may overlap.
+Every functional clock must run while any reset is asserted and for the whole of the init walk. At other times any
+functional clock may stop and start again, and the block continues where it stopped. Rates and figures in cycles
+hold while all three run.
+
+The three resets are active low, may assert at any time without reference to a clock and are synchronized inside
+the block. They may be asserted in any order and may overlap.
 
 .. list-table::
    :header-rows: 1
@@ -115,11 +118,11 @@ Recovery after a network reset
 
 A network reset loses the flits in the four flit FIFOs, the credits in the two credit FIFOs and every granted message
 that had not reached its transmit FIFO (counted in ``TX_FLUSHED``). At the receive side, a message still partial at
-dispatch is dropped without a count or a credit, and the credits waiting in the credit return queue are discarded
-without a count. This is the one case in which a message whose header was seen returns no credit. The counters are
-then too low, at this node for the destinations whose messages or credits were lost and at every source for this
-node. No launch is granted while
-the network domain is in reset, and the launch queues keep their messages.
+dispatch is dropped without a count or a credit, and the credits waiting in the credit return queue, or of tails read
+during the reset, are discarded without a count. This is the one case in which a message whose header was seen
+returns no credit. The counters are then too low, at this node for the destinations whose messages or credits were
+lost and at every source for this node. No launch is granted while the network domain is in reset, and the launch
+queues keep their messages.
 
 A message whose head had left the node before the reset stays open at its receiver, which keeps the message's
 credit until the next head on that VC arrives there. That credit then returns late, so a counter that software has
@@ -484,11 +487,10 @@ Known limits
   again carry source node 0 and their credits go to node 0. Either assert ``presetn`` only with ``rst_core_n`` or
   stop the node's launches until ``NODE_ID`` is restored.
 * ``STATUS[1]`` may not show a network reset shorter than two PCLK cycles.
-* A transfer in the partial cycle before the first clock edge after a reset asserts is lost, and a load
-  transferred then gets no response.
-* A network reset departs from the credit rule of the receive side. A message still partial at dispatch is dropped
-  without a count or a credit, and credits waiting in the credit return queue are discarded without a count, so
-  software must re-initialize the counters as in the section Recovery after a network reset.
+* A transfer into the block in the partial cycle before the first clock edge after a reset asserts is lost, and a
+  load transferred then gets no response.
+* A network reset departs from the credit rule of the receive side, as given in the section Recovery after a network
+  reset, so software must re-initialize the counters.
 * When both VCs have a flit, ``flit_out`` alternates between them in every cycle, whether or not the flit shown was
   taken. A VC that the router refuses for a long time therefore costs the other VC about half of its rate (0.498
   flits per CLK_NET cycle measured on VC1 by the ``link`` run while VC0 was refused). The same rule is allowed on

@@ -65,9 +65,11 @@ Clocks, resets and test
      - 24
      - chain outputs, on SCAN_CLK, held at 0 while ``test_mode`` is 0
 
-The minimum length of each reset is given in the specification, section Minimum reset lengths. Both scan buses pass
-through an AND with ``test_mode`` at the port. With ``test_mode`` at 1 and ``scan_en`` at 0, SCAN_CLK clocks every
-tree, so every output except ``scan_out`` changes only at a rising edge of ``scan_clk``.
+Each clock may run slower than its nominal period. Rates, latencies, the minimum reset lengths and the 16-wait
+bound are given at the nominal periods. The minimum length of each reset is given in the specification, section
+Minimum reset lengths. Both scan buses pass through an AND with ``test_mode`` at the port. With ``test_mode`` at 1
+and ``scan_en`` at 0, SCAN_CLK clocks every tree, so every output except ``scan_out`` changes only at a rising edge
+of ``scan_clk``.
 
 Store port
 ==========
@@ -147,7 +149,9 @@ holds 32 descriptors, one for every slot of its VC, so a header never parks for 
 decided from the port inputs, and ``store_ready[2c+v]`` falls in the cycle after the parked store was transferred.
 The other 15 pairs go on storing. A slot is free again one cycle after the read of its last word is sampled. The
 parked store then re-enters the port stage, and ``store_ready[2c+v]`` rises in that cycle. All 16 ready bits are 0
-for the one cycle before it, which frees the slot-buffer write port.
+for the one cycle before it, which frees the slot-buffer write port. When parked stores return in consecutive cycles,
+all 16 ready bits stay 0 for one cycle for each of them, and the ready bits of their pairs rise together after the
+last.
 
 Stores from one (core, VC) pair take effect in the order they were transferred. Headers of one VC launch in the order
 they take effect, and messages of one VC leave on ``flit_out`` in that order.
@@ -211,9 +215,9 @@ been written, and its flits are then read in order, one for each load. A message
 of a load's transfer is seen by the next load. Loads of other queues that keep reading the bank of a flit still in
 the write buffer delay its message for as long as they last, so the time to visibility has no fixed bound. Without
 such loads, the time from a flit's arrival on ``flit_in`` to its visibility is the same for every bank at the same
-phase of the clocks. In a head flit, bits 31:22 hold the source
-node, bits 34:32 the source core, bit 35 is 0 and bits 63:36 hold the handler address from the handler table. The
-other bits are as the source core wrote them.
+phase of the clocks. In a head flit, bits 31:22 hold the source node, bits 34:32 the source core, bit 35 as received
+(0 from a source built to this specification) and bits 63:36 the handler address from the handler table. The other
+bits are as the source core wrote them.
 
 Reading a tail returns one credit for the message on ``credit_out``. ``load_ready`` is 0 while the core domain is in
 reset or in its init walk. Every accepted load holds one place in the credit return queue until its response, and
@@ -317,10 +321,10 @@ with an open message, exactly once for that message, as soon as the ready of tha
 
 On ``flit_in`` the block accepts any sequence. A head opens a message, and a second head on a VC with an open
 message drops the open one. Flits on a VC with no open message are discarded. A message that ends with an abort
-tail, or whose flit count differs from the length in its header, or whose header length is 0 or above 5, is dropped.
-A message is judged when it ends, at its tail or at the head that cuts it, and the count and credit of a drop are
-issued then. A message to an invalid handler entry counts as ``RX_DROP_UNMAPPED`` even when it is also aborted or of
-the wrong length.
+tail, or that holds any flit with the abort mark, or whose flit count differs from the length in its header, or whose
+header length is 0 or above 5, is dropped. A message is judged when it ends, at its tail or at the head that cuts
+it, and the count and credit of a drop are issued then. A message to an invalid handler entry counts as
+``RX_DROP_UNMAPPED`` even when it is also aborted or of the wrong length.
 Credit flow is separate from flit flow, and neither ready bit of a flit port says anything about credits.
 
 Credit ports
@@ -371,7 +375,8 @@ Each transfer carries one credit. Once ``credit_out_valid`` is 1, it and the nod
 One credit leaves for every message read to its tail and for every dropped message whose header was seen, and the
 order between them is free. The credit goes to the node in header bits 31:22 and the VC in header bit 21. A network
 reset is the exception. A message still partial at dispatch when ``rst_net_n`` asserts is dropped without a count or
-a credit, and credits waiting in the credit return queue are discarded without a count.
+a credit, and credits waiting in the credit return queue, or of tails read during the reset, are discarded without a
+count.
 
 ``credit_in_ready`` is 0 while either domain is in reset or the init walk runs, and when the credit-in FIFO is
 full. The coalescer takes a credit from that FIFO only while at least three of its entries are free, so
@@ -487,8 +492,9 @@ Register map
    * - 0x00C
      - ``STATUS``
      - RO
-     - [0] core domain in reset or init walk, [1] network domain in reset. After ``rst_net_n`` rises, bit 1 reads 0
-       from the third PCLK edge after the second CLK_NET edge that follows the release.
+     - [0] core domain in reset or init walk, [1] network domain in reset. After ``rst_net_n`` rises, a read whose
+       setup phase ends at the third PCLK edge after the second CLK_NET edge that follows the release, or later,
+       reads bit 1 as 0 (from the fourth edge when that CLK_NET edge falls within the synchronizer's setup time).
      -
    * - 0x010
      - ``CREDIT_NODE``
@@ -568,8 +574,9 @@ Reset behaviour at the ports
 ============================
 
 No port accepts a transfer while the logic behind it is in reset. Every ready output falls at the first edge of its
-clock after a reset asserts. A transfer in the partial cycle before that edge is lost, and a load transferred then
-gets no response. The effect of every reset on traffic is given in the specification, section Effect of each reset.
+clock after a reset asserts. A transfer into the block in the partial cycle before that edge is lost, and a load
+transferred then gets no response. Under ``rst_core_n``, a transfer on ``flit_out`` or ``credit_out`` in that cycle
+takes place. The effect of every reset on traffic is given in the specification, section Effect of each reset.
 
 .. list-table:: Outputs during each reset
    :header-rows: 1
@@ -585,7 +592,7 @@ gets no response. The effect of every reset on traffic is given in the specifica
      - as in normal operation
    * - ``load_ready``
      - 0
-     - as in normal operation (falls once the credit return queue is full)
+     - as in normal operation
      - as in normal operation
    * - ``load_data_valid``
      - 0, and a load whose response was still due gets none
@@ -616,8 +623,9 @@ gets no response. The effect of every reset on traffic is given in the specifica
      - ports accept again
    * - ``rst_core_n``
      - ``store_ready`` and ``load_ready`` rise when the init walk ends, between 258 and 264 CLK_CORE cycles after
-       release. ``flit_in_ready`` rises 2 to 3 CLK_NET cycles after ``core_busy`` falls, and ``credit_in_ready``
-       within 4 CLK_NET cycles. H accesses are served once ``STATUS[0]`` reads 0.
+       release. ``flit_in_ready`` and ``credit_in_ready`` rise together at the third CLK_NET edge after
+       ``store_ready`` rises (the fourth when the first synchronizer flop misses the change). H accesses are served
+       once ``STATUS[0]`` reads 0.
    * - ``rst_net_n``
      - ``flit_in_ready`` and ``credit_in_ready`` rise within 8 CLK_NET cycles of release, and launches are granted
        again within 4 CLK_CORE cycles.
