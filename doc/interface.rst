@@ -455,7 +455,8 @@ The bus is APB3. A setup phase (``psel`` 1, ``penable`` 0) is followed by an acc
 An H access goes through a request and acknowledge handshake with the core domain. It takes at most 64 CLK_CORE
 cycles (80 ns) there. The request synchronizer adds up to 5 ns, the acknowledge synchronizer up to 30 ns and the
 return to zero of the previous access's handshake one PCLK cycle, so the worst case is about 13 wait cycles. An
-indirect read without contention ends 9 to 10 PCLK cycles into its access phase.
+indirect read without contention ends after 3 wait cycles, or after 4 for a read of ``CREDIT_DATA`` whose
+acknowledge reaches the PCLK synchronizer within its setup time.
 
 The PCLK half fails every H access while ``STATUS[0]`` is 1. A request that reaches the core half while the init
 walk runs, before ``STATUS[0]`` has risen in PCLK, waits there until the walk ends and is then served. An H access
