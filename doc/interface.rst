@@ -528,8 +528,8 @@ Register map
    * - 0x04C
      - ``TX_FLUSHED``
      - RO, H
-     - [15:0] granted messages discarded by a network reset before their head entered the transmit FIFO, including
-       one whose head leaves in the first cycle of the reset
+     - [15:0] granted messages discarded by a network reset before their head entered the transmit FIFO. Grants
+       and the FIFO both go on up to the first CLK_CORE edge after the assertion.
      - 0 (``rst_core_n``)
    * - 0x050
      - ``RX_DROP_UNMAPPED``
@@ -592,7 +592,8 @@ gets no response. The effect of every reset on traffic is given in the specifica
      - as in normal operation
      - as in normal operation
    * - ``flit_out_valid``
-     - 1 for one cycle for a flit already in a pending register, then only for abort tails
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 1 for one cycle for a flit
+       already in a pending register, then only for abort tails
      - 0
      - as in normal operation
    * - ``flit_in_ready``, ``credit_in_ready``
@@ -600,8 +601,8 @@ gets no response. The effect of every reset on traffic is given in the specifica
      - 0
      - as in normal operation
    * - ``credit_out_valid``
-     - 0
-     - 0
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 0
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 0
      - as in normal operation
    * - ``pready``, ``pslverr``, ``prdata``
      - as in normal operation, H accesses fail
@@ -620,7 +621,7 @@ gets no response. The effect of every reset on traffic is given in the specifica
        within 4 CLK_NET cycles. H accesses are served once ``STATUS[0]`` reads 0.
    * - ``rst_net_n``
      - ``flit_in_ready`` and ``credit_in_ready`` rise within 8 CLK_NET cycles of release, and launches are granted
-       again within 4 CLK_CORE cycles.
+       again within 5 CLK_CORE cycles.
    * - ``presetn``
      - An access whose setup phase falls inside the reset, or in any cycle after the release, is served. The
        register file leaves reset two PCLK cycles after the pin, and an access set up before that is answered in
@@ -628,9 +629,10 @@ gets no response. The effect of every reset on traffic is given in the specifica
 
 A transfer in the first cycle in which a ready bit is 1 after a reset is served normally.
 
-After ``rst_core_n`` asserts, ``flit_out`` may show for one cycle a flit that was already in a pending register.
-From then on it shows only abort tails, one for each VC with an open message and alternating between the VCs, until
-each has been taken. An abort tail goes ahead of any new flit of its VC.
+After ``rst_core_n`` asserts, ``flit_out`` is loaded as in normal operation at the first CLK_NET edge. After that it
+may show for one cycle a flit that was already in a pending register, and from then on it shows only abort tails,
+one for each VC with an open message and alternating between the VCs, until each has been taken. An abort tail goes
+ahead of any new flit of its VC.
 
 Requests that meet
 ==================

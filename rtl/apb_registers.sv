@@ -15,7 +15,7 @@ module apb_registers (
 
   input  logic        clk_core,
   input  logic        core_reset_n,
-  input  logic        apb_reset_core_n,
+  input  logic        apb_reset_core_retimed_n,
   input  logic        core_busy,
   input  logic        net_reset_n,
   input  logic        scan_en,
@@ -268,7 +268,7 @@ module apb_registers (
   table_access u_table_access (
     .clk_core                 (clk_core),
     .core_reset_n             (core_reset_n),
-    .apb_reset_core_n         (apb_reset_core_n),
+    .apb_reset_core_retimed_n (apb_reset_core_retimed_n),
     .core_busy                (core_busy),
     .scan_en                  (scan_en),
     .request                  (request),

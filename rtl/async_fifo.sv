@@ -121,14 +121,15 @@ module async_fifo #(
     end
   end
 
-  // checks
+  // Checks, from the second edge out of reset: an end on a retimed reset holds its
+  // power-up state until the first edge, where that reset is still unknown.
   write_gray_one_bit: assert property (@(posedge write_clock) disable iff (!write_reset_n)
-    ~write_enable | (((write_gray_next ^ write_gray) & ((write_gray_next ^ write_gray) - 4'd1)) == 4'd0));
+    $past(write_reset_n) |-> ~write_enable | (((write_gray_next ^ write_gray) & ((write_gray_next ^ write_gray) - 4'd1)) == 4'd0));
 
   read_gray_one_bit: assert property (@(posedge read_clock) disable iff (!read_reset_n)
-    ~read_enable | (((read_gray_next ^ read_gray) & ((read_gray_next ^ read_gray) - 4'd1)) == 4'd0));
+    $past(read_reset_n) |-> ~read_enable | (((read_gray_next ^ read_gray) & ((read_gray_next ^ read_gray) - 4'd1)) == 4'd0));
 
   write_never_overfills: assert property (@(posedge write_clock) disable iff (!write_reset_n)
-    write_count <= 4'd8);
+    $past(write_reset_n) |-> write_count <= 4'd8);
 
 endmodule

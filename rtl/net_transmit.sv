@@ -1,8 +1,9 @@
 module net_transmit (
   input  logic         clock,
-  input  logic         crossing_reset_n,
+  // the two retimed resets reach the link registers and abort_owed, which rst_core_n keeps
+  input  logic         crossing_reset_retimed_n,
   input  logic         net_reset_n,
-  input  logic         core_reset_net_n,
+  input  logic         core_reset_net_retimed_n,
   input  logic         test_enable,
 
   input  logic [1:0]   fifo_valid,
@@ -102,7 +103,7 @@ module net_transmit (
         end
       end
 
-      assign owed_next[outcome][vc] = open_next[outcome][vc] & (~core_reset_net_n | abort_owed[vc]);
+      assign owed_next[outcome][vc] = open_next[outcome][vc] & (~core_reset_net_retimed_n | abort_owed[vc]);
       assign candidate[outcome][vc] = owed_next[outcome][vc] | keep[outcome][vc] | fill[outcome][vc];
     end
 
@@ -179,7 +180,7 @@ module net_transmit (
 
     clock_gate u_clock_gate (
       .clock       (clock),
-      .enable      (load_pending[vc] | ~crossing_reset_n),
+      .enable      (load_pending[vc] | ~crossing_reset_retimed_n),
       .test_enable (test_enable),
       .gated_clock (pending_clock[vc])
     );
@@ -196,7 +197,7 @@ module net_transmit (
   end
 
   always_ff @(posedge clock) begin
-    if (!crossing_reset_n) begin
+    if (!crossing_reset_retimed_n) begin
       pending_valid <= '0;
     end else begin
       pending_valid <= pending_valid_next;
@@ -250,23 +251,25 @@ module net_transmit (
     flit_out_data <= show_data;
   end
 
-  // the shown flit is always its pending register, an abort tail carries zeros
-  shown_is_pending: assert property (@(posedge clock) disable iff (!crossing_reset_n)
-    ~flit_out_valid | flit_out_abort | (pending_valid[flit_out_vc] & (flit_out_data == pending_data[flit_out_vc])
+  // The shown flit is always its pending register, an abort tail carries zeros. The
+  // check starts at the second edge out of reset, because the retimed reset is unknown
+  // until the first.
+  shown_is_pending: assert property (@(posedge clock) disable iff (!crossing_reset_retimed_n)
+    $past(crossing_reset_retimed_n) |-> ~flit_out_valid | flit_out_abort | (pending_valid[flit_out_vc] & (flit_out_data == pending_data[flit_out_vc])
       & (flit_out_head == pending_head[flit_out_vc]) & (flit_out_tail == pending_tail[flit_out_vc])));
 
   abort_is_empty: assert property (@(posedge clock) disable iff (!net_reset_n)
     ~flit_out_valid | ~flit_out_abort | ((flit_out_data == 128'd0) & ~flit_out_head & flit_out_tail));
 
-  data_by_vc: assert property (@(posedge clock) disable iff (!crossing_reset_n) show_data == (({128{select_pending[1][0]}} & pending_data[0]) | ({128{select_pending[1][1]}} & pending_data[1]) | ({128{select_fifo[1][0]}} & fifo_data[0]) | ({128{select_fifo[1][1]}} & fifo_data[1])));
+  data_by_vc: assert property (@(posedge clock) disable iff (!crossing_reset_retimed_n) show_data == (({128{select_pending[1][0]}} & pending_data[0]) | ({128{select_pending[1][1]}} & pending_data[1]) | ({128{select_fifo[1][0]}} & fifo_data[0]) | ({128{select_fifo[1][1]}} & fifo_data[1])));
 
   // credit port register
   assign credit_taken = credit_out_valid & credit_out_ready;
-  assign credit_load = crossing_reset_n & credit_fifo_valid & (~credit_out_valid | credit_taken);
+  assign credit_load = crossing_reset_retimed_n & credit_fifo_valid & (~credit_out_valid | credit_taken);
   assign credit_fifo_ready = credit_load;
 
   always_ff @(posedge clock) begin
-    if (!crossing_reset_n) begin
+    if (!crossing_reset_retimed_n) begin
       credit_out_valid <= 1'b0;
     end else if (!credit_out_valid || credit_taken) begin
       credit_out_valid <= credit_fifo_valid;
@@ -275,13 +278,13 @@ module net_transmit (
 
   clock_gate u_credit_clock_gate (
     .clock       (clock),
-    .enable      (credit_load | ~crossing_reset_n),
+    .enable      (credit_load | ~crossing_reset_retimed_n),
     .test_enable (test_enable),
     .gated_clock (credit_clock)
   );
 
   always_ff @(posedge credit_clock) begin
-    if (!crossing_reset_n) begin
+    if (!crossing_reset_retimed_n) begin
       credit_out_node <= '0;
       credit_out_vc <= 1'b0;
     end else begin

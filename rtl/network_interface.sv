@@ -7,9 +7,11 @@ module network_interface (
   input  logic         net_reset_core_n,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic         crossing_reset_core_n,
+  input  logic         crossing_reset_core_retimed_n,
   input  logic         crossing_reset_net_n,
+  input  logic         crossing_reset_net_retimed_n,
   input  logic         net_reset_n,
-  input  logic         core_reset_net_n,
+  input  logic         core_reset_net_retimed_n,
   input  logic         core_busy,
   input  logic         scan_en,
 
@@ -112,18 +114,24 @@ module network_interface (
     .q     (busy_net)
   );
 
+  // A FIFO end whose handshake reaches state kept through one of the resets takes the
+  // retimed crossing reset: both ends of the transmit and credit-out FIFOs (TX_FLUSHED
+  // through the staging queue, the link registers of net_transmit) and the core end of the
+  // credit-in FIFO (the coalescer). The other ends keep the copies that assert at once, like
+  // dispatch and net_receive beside them, which clear all that they load from those ends.
+
   // flit FIFOs
   for (genvar vc = 0; vc < 2; vc++) begin : g_vc
     async_fifo #(.WIDTH(130)) u_transmit_fifo (
       .test_enable   (scan_en),
       .write_clock   (clk_core),
-      .write_reset_n (crossing_reset_core_n),
+      .write_reset_n (crossing_reset_core_retimed_n),
       .write_valid   (tx_flit_valid[vc]),
       .write_ready   (tx_flit_ready[vc]),
       .write_data    ({tx_flit_head[vc], tx_flit_tail[vc], tx_flit_data[vc]}),
       .write_count   (transmit_count[vc]),
       .read_clock    (clk_net),
-      .read_reset_n  (crossing_reset_net_n),
+      .read_reset_n  (crossing_reset_net_retimed_n),
       .read_valid    (transmit_valid[vc]),
       .read_ready    (transmit_ready[vc]),
       .read_data     ({transmit_head[vc], transmit_tail[vc], transmit_data[vc]})
@@ -149,13 +157,13 @@ module network_interface (
   async_fifo #(.WIDTH(11)) u_credit_out_fifo (
     .test_enable   (scan_en),
     .write_clock   (clk_core),
-    .write_reset_n (crossing_reset_core_n),
+    .write_reset_n (crossing_reset_core_retimed_n),
     .write_valid   (core_credit_out_valid),
     .write_ready   (core_credit_out_ready),
     .write_data    ({core_credit_out_vc, core_credit_out_node}),
     .write_count   (credit_return_count),
     .read_clock    (clk_net),
-    .read_reset_n  (crossing_reset_net_n),
+    .read_reset_n  (crossing_reset_net_retimed_n),
     .read_valid    (credit_return_valid),
     .read_ready    (credit_return_ready),
     .read_data     ({credit_return_vc, credit_return_node})
@@ -170,7 +178,7 @@ module network_interface (
     .write_data    ({credit_arrival_vc, credit_arrival_node}),
     .write_count   (credit_arrival_count),
     .read_clock    (clk_core),
-    .read_reset_n  (crossing_reset_core_n),
+    .read_reset_n  (crossing_reset_core_retimed_n),
     .read_valid    (core_credit_in_valid),
     .read_ready    (core_credit_in_ready),
     .read_data     ({core_credit_in_vc, core_credit_in_node})
@@ -178,31 +186,31 @@ module network_interface (
 
   // link side
   net_transmit u_net_transmit (
-    .clock             (clk_net),
-    .crossing_reset_n  (crossing_reset_net_n),
-    .net_reset_n       (net_reset_n),
-    .core_reset_net_n  (core_reset_net_n),
-    .test_enable       (scan_en),
-    .fifo_valid        (transmit_valid),
-    .fifo_ready        (transmit_ready),
-    .fifo_head         (transmit_head),
-    .fifo_tail         (transmit_tail),
-    .fifo_data         (transmit_data),
-    .credit_fifo_valid (credit_return_valid),
-    .credit_fifo_ready (credit_return_ready),
-    .credit_fifo_node  (credit_return_node),
-    .credit_fifo_vc    (credit_return_vc),
-    .flit_out_valid    (flit_out_valid),
-    .flit_out_ready    (flit_out_ready),
-    .flit_out_vc       (flit_out_vc),
-    .flit_out_head     (flit_out_head),
-    .flit_out_tail     (flit_out_tail),
-    .flit_out_abort    (flit_out_abort),
-    .flit_out_data     (flit_out_data),
-    .credit_out_valid  (credit_out_valid),
-    .credit_out_ready  (credit_out_ready),
-    .credit_out_node   (credit_out_node),
-    .credit_out_vc     (credit_out_vc)
+    .clock                    (clk_net),
+    .crossing_reset_retimed_n (crossing_reset_net_retimed_n),
+    .net_reset_n              (net_reset_n),
+    .core_reset_net_retimed_n (core_reset_net_retimed_n),
+    .test_enable              (scan_en),
+    .fifo_valid               (transmit_valid),
+    .fifo_ready               (transmit_ready),
+    .fifo_head                (transmit_head),
+    .fifo_tail                (transmit_tail),
+    .fifo_data                (transmit_data),
+    .credit_fifo_valid        (credit_return_valid),
+    .credit_fifo_ready        (credit_return_ready),
+    .credit_fifo_node         (credit_return_node),
+    .credit_fifo_vc           (credit_return_vc),
+    .flit_out_valid           (flit_out_valid),
+    .flit_out_ready           (flit_out_ready),
+    .flit_out_vc              (flit_out_vc),
+    .flit_out_head            (flit_out_head),
+    .flit_out_tail            (flit_out_tail),
+    .flit_out_abort           (flit_out_abort),
+    .flit_out_data            (flit_out_data),
+    .credit_out_valid         (credit_out_valid),
+    .credit_out_ready         (credit_out_ready),
+    .credit_out_node          (credit_out_node),
+    .credit_out_vc            (credit_out_vc)
   );
 
   net_receive u_net_receive (

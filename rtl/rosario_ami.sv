@@ -75,12 +75,15 @@ module rosario_ami #(
 
   logic         core_reset_n;
   logic         net_reset_core_n;
+  logic         net_reset_core_retimed_n;
   logic         crossing_reset_core_n;
+  logic         crossing_reset_core_retimed_n;
   logic         crossing_reset_net_n;
+  logic         crossing_reset_net_retimed_n;
   logic         net_reset_n;
-  logic         core_reset_net_n;
+  logic         core_reset_net_retimed_n;
   logic         apb_reset_n;
-  logic         apb_reset_core_n;
+  logic         apb_reset_core_retimed_n;
   logic         crossing_reset_async_n;
 
   logic         walk_active_transmit;
@@ -151,51 +154,59 @@ module rosario_ami #(
   assign crossing_reset_async_n = rst_core_n & rst_net_n;
 
   reset_sync u_core_reset_sync (
-    .clock         (clock_core),
-    .reset_n_async (rst_core_n),
-    .reset_n       (core_reset_n)
+    .clock           (clock_core),
+    .reset_n_async   (rst_core_n),
+    .reset_n         (core_reset_n),
+    .reset_n_retimed ()
   );
 
   reset_sync u_net_reset_core_sync (
-    .clock         (clock_core),
-    .reset_n_async (rst_net_n),
-    .reset_n       (net_reset_core_n)
+    .clock           (clock_core),
+    .reset_n_async   (rst_net_n),
+    .reset_n         (net_reset_core_n),
+    .reset_n_retimed (net_reset_core_retimed_n)
   );
 
   reset_sync u_crossing_reset_core_sync (
-    .clock         (clock_core),
-    .reset_n_async (crossing_reset_async_n),
-    .reset_n       (crossing_reset_core_n)
+    .clock           (clock_core),
+    .reset_n_async   (crossing_reset_async_n),
+    .reset_n         (crossing_reset_core_n),
+    .reset_n_retimed (crossing_reset_core_retimed_n)
   );
 
   reset_sync u_apb_reset_core_sync (
-    .clock         (clock_core),
-    .reset_n_async (presetn),
-    .reset_n       (apb_reset_core_n)
+    .clock           (clock_core),
+    .reset_n_async   (presetn),
+    .reset_n         (),
+    .reset_n_retimed (apb_reset_core_retimed_n)
   );
 
   reset_sync u_net_reset_sync (
-    .clock         (clock_net),
-    .reset_n_async (rst_net_n),
-    .reset_n       (net_reset_n)
+    .clock           (clock_net),
+    .reset_n_async   (rst_net_n),
+    .reset_n         (net_reset_n),
+    .reset_n_retimed ()
   );
 
   reset_sync u_core_reset_net_sync (
-    .clock         (clock_net),
-    .reset_n_async (rst_core_n),
-    .reset_n       (core_reset_net_n)
+    .clock           (clock_net),
+    .reset_n_async   (rst_core_n),
+    .reset_n         (),
+    .reset_n_retimed (core_reset_net_retimed_n)
   );
 
   reset_sync u_crossing_reset_net_sync (
-    .clock         (clock_net),
-    .reset_n_async (crossing_reset_async_n),
-    .reset_n       (crossing_reset_net_n)
+    .clock           (clock_net),
+    .reset_n_async   (crossing_reset_async_n),
+    .reset_n         (crossing_reset_net_n),
+    .reset_n_retimed (crossing_reset_net_retimed_n)
   );
 
   reset_sync u_apb_reset_sync (
-    .clock         (clock_apb),
-    .reset_n_async (presetn),
-    .reset_n       (apb_reset_n)
+    .clock           (clock_apb),
+    .reset_n_async   (presetn),
+    .reset_n         (apb_reset_n),
+    .reset_n_retimed ()
   );
 
   assign core_busy = walk_active_transmit | walk_active_receive;
@@ -212,7 +223,7 @@ module rosario_ami #(
   ) u_transmit (
     .clk_core                 (clock_core),
     .core_reset_n             (core_reset_n),
-    .net_reset_core_n         (net_reset_core_n),
+    .net_reset_core_retimed_n (net_reset_core_retimed_n),
     .core_busy                (core_busy),
     .walk_active              (walk_active_transmit),
     .scan_en                  (scan_en),
@@ -243,57 +254,59 @@ module rosario_ami #(
   );
 
   network_interface u_network (
-    .clk_core              (clock_core),
-    .clk_net               (clock_net),
-    .core_reset_n          (core_reset_n),
-    .net_reset_core_n      (net_reset_core_n),
-    .crossing_reset_core_n (crossing_reset_core_n),
-    .crossing_reset_net_n  (crossing_reset_net_n),
-    .net_reset_n           (net_reset_n),
-    .core_reset_net_n      (core_reset_net_n),
-    .core_busy             (core_busy),
-    .scan_en               (scan_en),
-    .tx_flit_valid         (tx_flit_valid),
-    .tx_flit_ready         (tx_flit_ready),
-    .tx_flit_head          (tx_flit_head),
-    .tx_flit_tail          (tx_flit_tail),
-    .tx_flit_data          (tx_flit_data),
-    .rx_flit_valid         (rx_flit_valid),
-    .rx_flit_ready         (rx_flit_ready),
-    .rx_flit_head          (rx_flit_head),
-    .rx_flit_tail          (rx_flit_tail),
-    .rx_flit_abort         (rx_flit_abort),
-    .rx_flit_data          (rx_flit_data),
-    .core_credit_in_valid  (core_credit_in_valid),
-    .core_credit_in_ready  (core_credit_in_ready),
-    .core_credit_in_node   (core_credit_in_node),
-    .core_credit_in_vc     (core_credit_in_vc),
-    .core_credit_out_valid (core_credit_out_valid),
-    .core_credit_out_ready (core_credit_out_ready),
-    .core_credit_out_node  (core_credit_out_node),
-    .core_credit_out_vc    (core_credit_out_vc),
-    .flit_out_valid        (flit_out_valid),
-    .flit_out_ready        (flit_out_ready),
-    .flit_out_vc           (flit_out_vc),
-    .flit_out_head         (flit_out_head),
-    .flit_out_tail         (flit_out_tail),
-    .flit_out_abort        (flit_out_abort),
-    .flit_out_data         (flit_out_data),
-    .flit_in_valid         (flit_in_valid),
-    .flit_in_ready         (flit_in_ready),
-    .flit_in_vc            (flit_in_vc),
-    .flit_in_head          (flit_in_head),
-    .flit_in_tail          (flit_in_tail),
-    .flit_in_abort         (flit_in_abort),
-    .flit_in_data          (flit_in_data),
-    .credit_out_valid      (credit_out_valid),
-    .credit_out_ready      (credit_out_ready),
-    .credit_out_node       (credit_out_node),
-    .credit_out_vc         (credit_out_vc),
-    .credit_in_valid       (credit_in_valid),
-    .credit_in_ready       (credit_in_ready),
-    .credit_in_node        (credit_in_node),
-    .credit_in_vc          (credit_in_vc)
+    .clk_core                      (clock_core),
+    .clk_net                       (clock_net),
+    .core_reset_n                  (core_reset_n),
+    .net_reset_core_n              (net_reset_core_n),
+    .crossing_reset_core_n         (crossing_reset_core_n),
+    .crossing_reset_core_retimed_n (crossing_reset_core_retimed_n),
+    .crossing_reset_net_n          (crossing_reset_net_n),
+    .crossing_reset_net_retimed_n  (crossing_reset_net_retimed_n),
+    .net_reset_n                   (net_reset_n),
+    .core_reset_net_retimed_n      (core_reset_net_retimed_n),
+    .core_busy                     (core_busy),
+    .scan_en                       (scan_en),
+    .tx_flit_valid                 (tx_flit_valid),
+    .tx_flit_ready                 (tx_flit_ready),
+    .tx_flit_head                  (tx_flit_head),
+    .tx_flit_tail                  (tx_flit_tail),
+    .tx_flit_data                  (tx_flit_data),
+    .rx_flit_valid                 (rx_flit_valid),
+    .rx_flit_ready                 (rx_flit_ready),
+    .rx_flit_head                  (rx_flit_head),
+    .rx_flit_tail                  (rx_flit_tail),
+    .rx_flit_abort                 (rx_flit_abort),
+    .rx_flit_data                  (rx_flit_data),
+    .core_credit_in_valid          (core_credit_in_valid),
+    .core_credit_in_ready          (core_credit_in_ready),
+    .core_credit_in_node           (core_credit_in_node),
+    .core_credit_in_vc             (core_credit_in_vc),
+    .core_credit_out_valid         (core_credit_out_valid),
+    .core_credit_out_ready         (core_credit_out_ready),
+    .core_credit_out_node          (core_credit_out_node),
+    .core_credit_out_vc            (core_credit_out_vc),
+    .flit_out_valid                (flit_out_valid),
+    .flit_out_ready                (flit_out_ready),
+    .flit_out_vc                   (flit_out_vc),
+    .flit_out_head                 (flit_out_head),
+    .flit_out_tail                 (flit_out_tail),
+    .flit_out_abort                (flit_out_abort),
+    .flit_out_data                 (flit_out_data),
+    .flit_in_valid                 (flit_in_valid),
+    .flit_in_ready                 (flit_in_ready),
+    .flit_in_vc                    (flit_in_vc),
+    .flit_in_head                  (flit_in_head),
+    .flit_in_tail                  (flit_in_tail),
+    .flit_in_abort                 (flit_in_abort),
+    .flit_in_data                  (flit_in_data),
+    .credit_out_valid              (credit_out_valid),
+    .credit_out_ready              (credit_out_ready),
+    .credit_out_node               (credit_out_node),
+    .credit_out_vc                 (credit_out_vc),
+    .credit_in_valid               (credit_in_valid),
+    .credit_in_ready               (credit_in_ready),
+    .credit_in_node                (credit_in_node),
+    .credit_in_vc                  (credit_in_vc)
   );
 
   receive_path u_receive (
@@ -344,7 +357,7 @@ module rosario_ami #(
     .pslverr                  (pslverr),
     .clk_core                 (clock_core),
     .core_reset_n             (core_reset_n),
-    .apb_reset_core_n         (apb_reset_core_n),
+    .apb_reset_core_retimed_n (apb_reset_core_retimed_n),
     .core_busy                (core_busy),
     .net_reset_n              (net_reset_n),
     .scan_en                  (scan_en),

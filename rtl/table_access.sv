@@ -1,7 +1,7 @@
 module table_access (
   input  logic        clk_core,
   input  logic        core_reset_n,
-  input  logic        apb_reset_core_n,
+  input  logic        apb_reset_core_retimed_n,
   input  logic        core_busy,
   input  logic        scan_en,
 
@@ -35,7 +35,9 @@ module table_access (
   logic       done;
   logic [9:0] word_address;
 
-  assign handshake_reset_n = core_reset_n & apb_reset_core_n;
+  // presetn comes retimed, so that start and the request capture never split at the edge
+  // after it asserts: a split would write a wrong entry into a table that presetn keeps
+  assign handshake_reset_n = core_reset_n & apb_reset_core_retimed_n;
   assign done = table_done_transmit | table_done_receive;
 
   bit_sync u_request_sync (
@@ -102,7 +104,7 @@ module table_access (
   // pclk side may still sample it after a core reset
   gated_register #(.WIDTH(32)) u_response (
     .clock       (clk_core),
-    .reset_n     (apb_reset_core_n),
+    .reset_n     (apb_reset_core_retimed_n),
     .enable      (answer_owed & done),
     .test_enable (scan_en),
     .d           (table_done_transmit ? table_read_data_transmit : table_read_data_receive),

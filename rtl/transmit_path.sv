@@ -3,7 +3,7 @@ module transmit_path #(
 ) (
   input  logic                clk_core,
   input  logic                core_reset_n,
-  input  logic                net_reset_core_n,
+  input  logic                net_reset_core_retimed_n,
   input  logic                core_busy,
   input  logic                scan_en,
   output logic                walk_active,
@@ -108,8 +108,10 @@ module transmit_path #(
   logic [1:0]        flit_sent;
   logic [1:0]        head_sent;
 
-  // a network reset flushes everything granted and not yet in a transmit fifo
-  assign flush_n = core_reset_n & net_reset_core_n;
+  // A network reset flushes everything granted and not yet in a transmit fifo. The flush
+  // takes the retimed copy of the grant block, so a grant at the last edge before it is
+  // flushed and counted with the others.
+  assign flush_n = core_reset_n & net_reset_core_retimed_n;
 
   store_intake u_store_intake (
     .clock              (clk_core),
@@ -188,7 +190,7 @@ module transmit_path #(
   credit_stage u_credit_stage (
     .clock                 (clk_core),
     .reset_n               (core_reset_n),
-    .net_reset_n           (net_reset_core_n),
+    .net_reset_retimed_n   (net_reset_core_retimed_n),
     .scan_en               (scan_en),
     .credit_init           (credit_init),
     .walk_active           (walk_active),

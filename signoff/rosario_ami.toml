@@ -46,13 +46,13 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 scheme = "reset"
 from = ["rst_core_n", "rst_net_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through the two flops of reset_sync in each domain that uses them"
+reason = "asynchronous reset pins, asserted at once and released through the two flops of reset_sync in each domain that uses them, whose third flop retimes that output in the same clock for logic that keeps state through the reset"
 
 [[crossing]]
 scheme = "reset"
 from = ["rst_core_n", "rst_net_n", "presetn"]
 modes = ["shift"]
-reason = "the reset pins stay asynchronous in shift, and the reset synchronizers that take them are in no scan chain"
+reason = "the reset pins stay asynchronous in shift, and the reset synchronizers that take them, their retiming flops too, are in no scan chain"
 
 [[crossing]]
 scheme = "synchroniser"
