@@ -596,6 +596,10 @@ gets no response. The effect of every reset on traffic is given in the specifica
        already in a pending register, then only for abort tails
      - 0
      - as in normal operation
+   * - ``flit_out_data``
+     - as in normal operation
+     - 0
+     - as in normal operation
    * - ``flit_in_ready``, ``credit_in_ready``
      - 0 within one CLK_NET cycle of the assertion
      - 0

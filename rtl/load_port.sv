@@ -139,8 +139,9 @@ module load_port (
     end
   end
 
-  // the data register also opens the cycle after a response, so load_data
-  // returns to zero between responses
+  // The data register also opens the cycle after a response, so load_data returns to
+  // zero between responses. Its term takes the reset, because at the first edge of a
+  // reset fetch_valid still holds the load that will get no response.
   clock_gate u_data_clock_gate (
     .clock       (clock),
     .enable      (fetch_valid | load_data_valid | ~reset_n),
@@ -149,7 +150,7 @@ module load_port (
   );
 
   always_ff @(posedge data_clock) begin
-    load_data <= {128{flit}} & read_data;
+    load_data <= {128{flit & reset_n}} & read_data;
   end
 
   // every load in flight keeps one entry of the credit queue

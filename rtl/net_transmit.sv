@@ -159,7 +159,9 @@ module net_transmit (
                    | (flit_out_valid & flit_out_abort & candidate_abort[0]);
 
   // The word of each VC is chosen first, from terms that do not wait for the FIFO
-  // outputs, and the VC picked last, so that the late pick drives a single and-or.
+  // outputs, and the VC picked last, so that the late pick drives a single and-or. The
+  // pick takes the network reset, which opens the data gate, because at its first edge
+  // the pending flits still look valid and flit_out_data would show one of them.
   for (genvar vc = 0; vc < 2; vc++) begin : g_word
     logic held;
     logic fresh;
@@ -167,7 +169,7 @@ module net_transmit (
     assign held = keep[1][vc] & ~owed_next[1][vc];
     assign fresh = ~keep[1][vc] & ~owed_next[1][vc];
     assign vc_data[vc] = ({128{held}} & pending_data[vc]) | ({128{fresh}} & fifo_data[vc]);
-    assign picked_vc[vc] = candidate[1][vc] & (pick_vc[1] == 1'(vc));
+    assign picked_vc[vc] = net_reset_n & candidate[1][vc] & (pick_vc[1] == 1'(vc));
   end
 
   assign show_data = ({128{picked_vc[0]}} & vc_data[0]) | ({128{picked_vc[1]}} & vc_data[1]);
@@ -261,7 +263,7 @@ module net_transmit (
   abort_is_empty: assert property (@(posedge clock) disable iff (!net_reset_n)
     ~flit_out_valid | ~flit_out_abort | ((flit_out_data == 128'd0) & ~flit_out_head & flit_out_tail));
 
-  data_by_vc: assert property (@(posedge clock) disable iff (!crossing_reset_retimed_n) show_data == (({128{select_pending[1][0]}} & pending_data[0]) | ({128{select_pending[1][1]}} & pending_data[1]) | ({128{select_fifo[1][0]}} & fifo_data[0]) | ({128{select_fifo[1][1]}} & fifo_data[1])));
+  data_by_vc: assert property (@(posedge clock) disable iff (!crossing_reset_retimed_n || !net_reset_n) show_data == (({128{select_pending[1][0]}} & pending_data[0]) | ({128{select_pending[1][1]}} & pending_data[1]) | ({128{select_fifo[1][0]}} & fifo_data[0]) | ({128{select_fifo[1][1]}} & fifo_data[1])));
 
   // credit port register
   assign credit_taken = credit_out_valid & credit_out_ready;
