@@ -370,7 +370,11 @@ module credit_coalescer #(
 
     stays_found: assert property (@(posedge clock) disable iff (!reset_n) stays[choice_index][2:0] == {|(third & ~removed[choice_index]), |(second & ~removed[choice_index]), |(oldest & ~removed[choice_index])});
 
-    fold_apart_from_drain: assert property (@(posedge clock) disable iff (!reset_n) (fold_vector & drained[choice_index]) == '0);
+    // Only the outcome that the launch decision selects is judged. A launch outcome looks up
+    // the candidate register of its launch queue, which has no reset and holds no descriptor
+    // before the first push into that queue, and issue never selects the outcome then. The
+    // other checks of each outcome hold for any candidate.
+    fold_apart_from_drain: assert property (@(posedge clock) disable iff (!reset_n) !outcome[choice_index] || ((fold_vector & drained[choice_index]) == '0));
     one_drain: assert property (@(posedge clock) disable iff (!reset_n) (drained[choice_index] & (drained[choice_index] - 1'b1)) == '0);
   end
 
