@@ -151,9 +151,13 @@ module rosario_ami_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core & ~scan_clock_on;
   end
 
+  // the phase of CLK_NET against CLK_CORE can be moved for a measurement
+  realtime net_phase;
+
   initial begin
     clk_net = 1'b0;
-    #0.3;
+    if (!$value$plusargs("net_phase_ns=%f", net_phase)) net_phase = 0.3;
+    #(net_phase);
     forever #(NET_PERIOD / 2.0) clk_net = ~clk_net & ~scan_clock_on;
   end
 

@@ -92,6 +92,7 @@
   logic [127:0] rx_open_head [16];
   int rx_word [16];
   int load_nonempty_count;
+  int load_nonempty_queue [16];
   int load_count;
 
   // the number of queues that still expect a flit the case relies on
@@ -140,6 +141,7 @@
       return;
     end
     load_nonempty_count++;
+    load_nonempty_queue[queue]++;
     if (!rx_open[queue]) begin
       if (!rx_find(queue, data)) begin
         if (rx_queue[queue].size() != 0)

@@ -21,12 +21,28 @@
       0: for (int s = 0; s < 16; s++) if (mask[s]) total += store_count[s];
       1: for (int v = 0; v < 2; v++) if (mask[v]) total += head_count[v];
       2: for (int v = 0; v < 2; v++) if (mask[v]) total += flit_count[v];
-      3: total = load_nonempty_count;
+      // loads that returned a flit, from the queues in the mask or from all with mask 0
+      3: begin
+        if (mask == 0) total = load_nonempty_count;
+        else for (int q = 0; q < 16; q++) if (mask[q]) total += load_nonempty_queue[q];
+      end
       4: total = flit_in_count;
       5: total = credit_in_count;
       default: total = credit_out_count;
     endcase
     return total;
+  endfunction
+
+  function automatic string event_name(int kind);
+    case (kind)
+      0: return "stores";
+      1: return "head flits out";
+      2: return "flits out";
+      3: return "loads that returned a flit";
+      4: return "flits in";
+      5: return "credits in";
+      default: return "credits out";
+    endcase
   endfunction
 
   function automatic void window_close(int w);
@@ -49,11 +65,12 @@
     if (name != "") begin
       $display("FIGURE %s %0.4f", name, rate);
     end else begin
-      $display("rate of event kind %0d (mask %h) over %0d cycles: %0.4f per CLK_CORE cycle",
-               window_kind[w], window_mask[w], window_end[w] - window_start[w], rate);
+      $display("rate of %s (mask %h) over %0d cycles: %0.4f per CLK_CORE cycle",
+               event_name(window_kind[w]), window_mask[w], window_end[w] - window_start[w], rate);
     end
     if (window_min[w] != 0 && rate * 10000.0 < real'(window_min[w]))
-      fail($sformatf("rate of event kind %0d (mask %h) is %0.4f, below %0.4f", window_kind[w], window_mask[w], rate, real'(window_min[w]) / 10000.0));
+      fail($sformatf("rate of %s (mask %h) is %0.4f per CLK_CORE cycle, below %0.4f", event_name(window_kind[w]), window_mask[w], rate,
+                     real'(window_min[w]) / 10000.0));
     window_active[w] = 1'b0;
   endfunction
 
@@ -281,6 +298,7 @@
     flit_in_pick = 0;
     last_flit_in_time = 0.0;
     load_nonempty_count = 0;
+    for (int q = 0; q < 16; q++) load_nonempty_queue[q] = 0;
     load_count = 0;
     poll_mode = 0;
     poll_mask = '0;

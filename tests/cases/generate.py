@@ -2,10 +2,11 @@
 """Regenerates the testbench's cases in this folder: python3 tests/cases/generate.py"""
 
 import pathlib
+import random
 import sys
 
 from case import (
-    CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
+    CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
     FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, POLL,
     POLL_ALWAYS, POLL_ARRIVAL, POLL_MASK, POLL_OFF, POLL_PENDING, READY_ALWAYS, READY_HALF, READY_HIGH, READY_LOW,
     READY_MOSTLY, READY_NEVER, RESET_APB, RESET_CORE, RESET_NET, STORE_RATE, TRIGGER_APB_START, TRIGGER_FLIT_IN,
@@ -737,7 +738,31 @@ def receive():
     case.map_handler(3, 3)
     message_model_cases(case)
     case.read_counters()
+    one_vc_stream(case)
     return case
+
+
+def one_vc_stream(case, flits=2400, window=2000, delay=200):
+    """One-flit messages on one VC in every CLK_NET cycle, loaded in arrival order, measured on each VC.
+
+    The handlers, 16 entries with two for each core, are taken in a random order.
+    """
+    case.note(14)
+    for handler in range(16):
+        case.map_handler(handler, handler % 8)
+    case.set(POLL, POLL_ARRIVAL)
+    case.idle()
+    pick = random.Random(14)
+    order = [pick.randrange(16) for _ in range(flits)]
+    for vc in (0, 1):
+        case.wait(0, align=True)
+        case.window(EVENT_LOADS, 0x5555 << vc, window, delay=delay, minimum=0.995)
+        case.window(EVENT_FLITS_IN, 0, window, delay=delay)
+        for handler in order:
+            case.incoming(vc, handler, 1)
+        case.idle()
+    case.set(POLL, POLL_PENDING)
+    case.read_counters()
 
 
 def message_model_cases(case):
