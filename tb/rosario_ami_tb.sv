@@ -261,6 +261,12 @@ module rosario_ami_tb;
   endproperty
   assert property (abort_tail_is_bare) else fail("an abort flit is not a bare tail");
 
+  property scan_out_quiet;
+    @(posedge clk_core) disable iff (!checks_on)
+      !test_mode |-> scan_out == '0;
+  endproperty
+  assert property (scan_out_quiet) else fail("scan_out not 0 while test_mode is 0");
+
   property link_quiet_in_net_reset;
     @(posedge clk_net) disable iff (!checks_on)
       net_low_edges >= 2 |-> !flit_out_valid && !credit_out_valid && flit_in_ready == 2'b00 && !credit_in_ready;

@@ -106,11 +106,12 @@
       fail($sformatf("APB %h: pslverr or prdata unknown", arg[11:0]));
       return;
     end
+    if ((write || pslverr) && prdata != '0)
+      fail($sformatf("APB %s %h: prdata %h with pslverr %0d, expected 0", write ? "write" : "read", arg[11:0], prdata, pslverr));
 
     if (expect_error) begin
       if (!pslverr) fail($sformatf("APB %s %h: pslverr expected", write ? "write" : "read", arg[11:0]));
       if (!fresh && apb_waits != 0) fail($sformatf("APB %h: error answered after %0d wait cycles, not at once", arg[11:0], apb_waits));
-      if (!write && prdata != 32'h0) fail($sformatf("APB %h: prdata %h with pslverr, expected 0", arg[11:0], prdata));
       return;
     end
 
@@ -177,6 +178,8 @@
 
   always @(posedge pclk) begin
     #(SAMPLE);
+    if (checks_on && apb_low_edges >= 2 && (pready || pslverr || prdata != '0))
+      fail($sformatf("pready %0d pslverr %0d prdata %h in presetn, expected all 0", pready, pslverr, prdata));
     if (!presetn) begin
       // the access in flight is lost with the reset
       if (apb_phase != 0) apb_outstanding--;
@@ -207,4 +210,7 @@
       end
       if (apb_phase == 3) apb_phase = 0;
     end
+    // pready only in an access phase, and the bus has just been driven for the cycle that pready is for
+    if (checks_on && pready && !(psel && penable))
+      fail($sformatf("pready 1 outside an access phase (psel %0d penable %0d)", psel, penable));
   end

@@ -232,6 +232,10 @@
     #(SAMPLE);
     if (checks_on) begin
       if ($isunknown({load_ready, load_data_valid})) fail("load_ready or load_data_valid is unknown");
+      // the response outputs are 0 in every cycle without a response, the cycle after a reset edge too
+      if (!load_data_valid && (load_data_empty || load_data_head || load_data_tail || load_data != '0))
+        fail($sformatf("load_data_valid 0 with load_data_empty %0d head %0d tail %0d load_data %h%s", load_data_empty,
+                       load_data_head, load_data_tail, load_data, core_low_edges != 0 ? " in rst_core_n" : ""));
       if (core_low_edges >= 2 && load_ready) fail("load_ready high while rst_core_n is asserted");
       if (rst_core_n && core_high_edges < WALK_CYCLES && load_ready)
         fail($sformatf("load_ready high %0d cycles after rst_core_n, before the init walk can end", core_high_edges));

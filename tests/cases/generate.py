@@ -10,7 +10,7 @@ from case import (
     FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, POLL,
     POLL_ALWAYS, POLL_ARRIVAL, POLL_MASK, POLL_OFF, POLL_PENDING, READY_ALWAYS, READY_HALF, READY_HIGH, READY_LOW,
     READY_MOSTLY, READY_NEVER, RESET_APB, RESET_CORE, RESET_NET, STORE_RATE, TRIGGER_APB_START, TRIGGER_FLIT_IN,
-    TRIGGER_HEADER_STORE, TRIGGER_NOW, Case, model,
+    TRIGGER_HEADER_STORE, TRIGGER_LOAD, TRIGGER_NOW, Case, model,
 )
 
 FOLDER = pathlib.Path(__file__).resolve().parent
@@ -1101,6 +1101,31 @@ def reset_core():
     stream(case, 20, lambda number: 0x160 + number, length=lambda number: 1 + number % 5)
     case.idle()
     case.read_counters()
+
+    # a core reset at each point of a cycle while one queue of five-flit messages is loaded in every cycle
+    case.note(4)
+    for number, offset in enumerate(range(50, 1250, 100)):
+        core = (number * 3 + 1) % 8
+        vc = number % 2
+        for handler in range(8):
+            case.map_handler(handler, handler)
+        case.set(POLL, POLL_OFF)
+        for _ in range(6):
+            case.incoming(vc, core, 5)
+        case.sync(stores=False, flits=True)
+        case.wait(64)
+        case.set(POLL_MASK, 1 << (core * 2 + vc))
+        case.set(POLL, POLL_PENDING)
+        case.wait(7 + number % 5)
+        case.reset(RESET_CORE, TRIGGER_LOAD, offset)
+        case.idle()
+    for handler in range(8):
+        case.map_handler(handler, handler)
+    case.set(POLL_MASK, 0xFFFF)
+    case.set(POLL, POLL_PENDING)
+    for number in range(20):
+        case.incoming(number % 2, number % 8, 1 + number % 5)
+    case.idle()
     return case
 
 
