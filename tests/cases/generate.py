@@ -186,6 +186,7 @@ def store():
 
 def credit():
     case = Case("credit", 3)
+    credit_burst(case)
     setup(case, 0x0C3, credit_return=0, poll=POLL_OFF, mask=0)
 
     # exhaustion and release by credit and by table write
@@ -322,6 +323,28 @@ def credit():
     bank_model_cases(case)
     case.read_counters()
     return case
+
+
+def credit_burst(case):
+    """After power-up and before any store, one credit for every counter, in random order at the full rate.
+
+    Every counter then reads CREDIT_INIT plus one. The launch candidates still hold their power-up contents,
+    since no descriptor has reached them.
+    """
+    case.note(0)
+    keys = [(node, vc) for node in range(model.NODES) for vc in range(2)]
+    random.Random(2048).shuffle(keys)
+    for node, vc in keys:
+        case.credit(node, vc, 1)
+    case.idle()
+    case.apb_read(model.CREDIT_OVERFLOW)
+    for node in range(model.NODES):
+        case.apb_write(model.CREDIT_NODE, node, nonblocking=True)
+        case.apb_read(model.CREDIT_DATA, nonblocking=True)
+    case.idle(timeout=80000)
+    # the init walk puts back the counters that the later steps start from
+    case.reset(RESET_CORE)
+    case.idle()
 
 
 # A credit that is ahead of the launch by this many CLK_CORE cycles is offset 0 of a sweep.
