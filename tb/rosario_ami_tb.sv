@@ -151,9 +151,13 @@ module rosario_ami_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core & ~scan_clock_on;
   end
 
+  // the phase of CLK_NET against CLK_CORE can be moved for a measurement
+  realtime net_phase;
+
   initial begin
     clk_net = 1'b0;
-    #0.3;
+    if (!$value$plusargs("net_phase_ns=%f", net_phase)) net_phase = 0.3;
+    #(net_phase);
     forever #(NET_PERIOD / 2.0) clk_net = ~clk_net & ~scan_clock_on;
   end
 
@@ -256,6 +260,12 @@ module rosario_ami_tb;
       flit_out_valid && flit_out_abort |-> !flit_out_head && flit_out_tail && flit_out_data == '0;
   endproperty
   assert property (abort_tail_is_bare) else fail("an abort flit is not a bare tail");
+
+  property scan_out_quiet;
+    @(posedge clk_core) disable iff (!checks_on)
+      !test_mode |-> scan_out == '0;
+  endproperty
+  assert property (scan_out_quiet) else fail("scan_out not 0 while test_mode is 0");
 
   property link_quiet_in_net_reset;
     @(posedge clk_net) disable iff (!checks_on)

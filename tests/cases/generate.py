@@ -2,14 +2,15 @@
 """Regenerates the testbench's cases in this folder: python3 tests/cases/generate.py"""
 
 import pathlib
+import random
 import sys
 
 from case import (
-    CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
+    CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
     FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, POLL,
     POLL_ALWAYS, POLL_ARRIVAL, POLL_MASK, POLL_OFF, POLL_PENDING, READY_ALWAYS, READY_HALF, READY_HIGH, READY_LOW,
     READY_MOSTLY, READY_NEVER, RESET_APB, RESET_CORE, RESET_NET, STORE_RATE, TRIGGER_APB_START, TRIGGER_FLIT_IN,
-    TRIGGER_HEADER_STORE, TRIGGER_NOW, Case, model,
+    TRIGGER_HEADER_STORE, TRIGGER_LOAD, TRIGGER_NOW, Case, model,
 )
 
 FOLDER = pathlib.Path(__file__).resolve().parent
@@ -185,6 +186,7 @@ def store():
 
 def credit():
     case = Case("credit", 3)
+    credit_burst(case)
     setup(case, 0x0C3, credit_return=0, poll=POLL_OFF, mask=0)
 
     # exhaustion and release by credit and by table write
@@ -321,6 +323,28 @@ def credit():
     bank_model_cases(case)
     case.read_counters()
     return case
+
+
+def credit_burst(case):
+    """After power-up and before any store, one credit for every counter, in random order at the full rate.
+
+    Every counter then reads CREDIT_INIT plus one. The launch candidates still hold their power-up contents,
+    since no descriptor has reached them.
+    """
+    case.note(0)
+    keys = [(node, vc) for node in range(model.NODES) for vc in range(2)]
+    random.Random(2048).shuffle(keys)
+    for node, vc in keys:
+        case.credit(node, vc, 1)
+    case.idle()
+    case.apb_read(model.CREDIT_OVERFLOW)
+    for node in range(model.NODES):
+        case.apb_write(model.CREDIT_NODE, node, nonblocking=True)
+        case.apb_read(model.CREDIT_DATA, nonblocking=True)
+    case.idle(timeout=80000)
+    # the init walk puts back the counters that the later steps start from
+    case.reset(RESET_CORE)
+    case.idle()
 
 
 # A credit that is ahead of the launch by this many CLK_CORE cycles is offset 0 of a sweep.
@@ -737,7 +761,31 @@ def receive():
     case.map_handler(3, 3)
     message_model_cases(case)
     case.read_counters()
+    one_vc_stream(case)
     return case
+
+
+def one_vc_stream(case, flits=2400, window=2000, delay=200):
+    """One-flit messages on one VC in every CLK_NET cycle, loaded in arrival order, measured on each VC.
+
+    The handlers, 16 entries with two for each core, are taken in a random order.
+    """
+    case.note(14)
+    for handler in range(16):
+        case.map_handler(handler, handler % 8)
+    case.set(POLL, POLL_ARRIVAL)
+    case.idle()
+    pick = random.Random(14)
+    order = [pick.randrange(16) for _ in range(flits)]
+    for vc in (0, 1):
+        case.wait(0, align=True)
+        case.window(EVENT_LOADS, 0x5555 << vc, window, delay=delay, minimum=0.995)
+        case.window(EVENT_FLITS_IN, 0, window, delay=delay)
+        for handler in order:
+            case.incoming(vc, handler, 1)
+        case.idle()
+    case.set(POLL, POLL_PENDING)
+    case.read_counters()
 
 
 def message_model_cases(case):
@@ -1076,6 +1124,31 @@ def reset_core():
     stream(case, 20, lambda number: 0x160 + number, length=lambda number: 1 + number % 5)
     case.idle()
     case.read_counters()
+
+    # a core reset at each point of a cycle while one queue of five-flit messages is loaded in every cycle
+    case.note(4)
+    for number, offset in enumerate(range(50, 1250, 100)):
+        core = (number * 3 + 1) % 8
+        vc = number % 2
+        for handler in range(8):
+            case.map_handler(handler, handler)
+        case.set(POLL, POLL_OFF)
+        for _ in range(6):
+            case.incoming(vc, core, 5)
+        case.sync(stores=False, flits=True)
+        case.wait(64)
+        case.set(POLL_MASK, 1 << (core * 2 + vc))
+        case.set(POLL, POLL_PENDING)
+        case.wait(7 + number % 5)
+        case.reset(RESET_CORE, TRIGGER_LOAD, offset)
+        case.idle()
+    for handler in range(8):
+        case.map_handler(handler, handler)
+    case.set(POLL_MASK, 0xFFFF)
+    case.set(POLL, POLL_PENDING)
+    for number in range(20):
+        case.incoming(number % 2, number % 8, 1 + number % 5)
+    case.idle()
     return case
 
 
