@@ -93,7 +93,8 @@
       "+test=reset_net",
       "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_sweep",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=reset_split +reset_lag +verilator+error+limit+50"
     ]
   },
   "spec": "doc/specification.rst",

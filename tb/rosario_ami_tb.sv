@@ -90,6 +90,7 @@ module rosario_ami_tb;
   localparam logic [7:0] OP_NOTE = 8'h12;
   localparam logic [7:0] OP_MARK = 8'h13;
   localparam logic [7:0] OP_SAME_VISIBILITY = 8'h14;
+  localparam logic [7:0] OP_PHASE = 8'h15;
   localparam logic [31:0] CASE_MAGIC = 32'h524F_4D31;
 
   localparam int KNOB_FLIT_OUT_READY0 = 1;
@@ -103,6 +104,7 @@ module rosario_ami_tb;
   localparam int KNOB_STORE_RATE = 9;
   localparam int KNOB_READY_HIGH = 10;
   localparam int KNOB_CREDIT_IN_RATE = 11;
+  localparam int KNOB_LAG_PROBE = 12;
 
   localparam realtime SAMPLE = 0.05;
   localparam realtime NET_PERIOD = 1.0;
@@ -231,6 +233,7 @@ module rosario_ami_tb;
   `include "rosario_ami_tb_transmit.svh"
   `include "rosario_ami_tb_receive.svh"
   `include "rosario_ami_tb_apb.svh"
+  `include "rosario_ami_tb_reset_model.svh"
   `include "rosario_ami_tb_reset.svh"
   `include "rosario_ami_tb_test_mode.svh"
   `include "rosario_ami_tb_sequencer.svh"

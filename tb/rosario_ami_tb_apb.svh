@@ -1,5 +1,10 @@
   // APB master
 
+  // A network reset loses the messages whose head was in a transmit FIFO, in a pending register or in the
+  // flit output register without a count, and counts every other granted message that did not leave.
+  localparam int UNCOUNTED_MOST = 2 * (8 + 1) + 1;
+  int flushed_base;
+
   int apb_queue [$];
   int apb_outstanding;
   int apb_phase;
@@ -166,6 +171,21 @@
       return;
     end
 
+    if (arg[17] || arg[18]) begin
+      // TX_FLUSHED against the messages that left open since the base read
+      value = prdata & 32'hFFFF;
+      if (arg[18]) begin
+        if (int'(value) - flushed_base > tx_unsent)
+          fail($sformatf("TX_FLUSHED rose by %0d, but only %0d granted messages did not leave", int'(value) - flushed_base, tx_unsent));
+        else if (tx_unsent - (int'(value) - flushed_base) > UNCOUNTED_MOST)
+          fail($sformatf("TX_FLUSHED rose by %0d, but %0d messages did not leave", int'(value) - flushed_base, tx_unsent));
+        else
+          $display("TX_FLUSHED rose by %0d, %0d messages did not leave", int'(value) - flushed_base, tx_unsent);
+      end
+      flushed_base = int'(value);
+      tx_unsent = 0;
+    end
+
     mask = data[95:64];
     value = prdata & mask;
     if (value < data[31:0] || value > data[63:32]) begin
@@ -210,7 +230,8 @@
       end
       if (apb_phase == 3) apb_phase = 0;
     end
-    // pready only in an access phase, and the bus has just been driven for the cycle that pready is for
-    if (checks_on && pready && !(psel && penable))
+    // pready only in an access phase, and the bus has just been driven for the cycle that pready is for;
+    // the first edge in presetn may still end the access that the reset cut
+    if (checks_on && pready && !(psel && penable) && apb_low_edges != 1)
       fail($sformatf("pready 1 outside an access phase (psel %0d penable %0d)", psel, penable));
   end

@@ -164,7 +164,10 @@
     // the offset counts from the last transfer of the chosen kind
     case (arg[5:3])
       3'd1: begin
-        while (!store_streams_empty() || !flit_streams_empty()) @(posedge clk_core);
+        while ((!store_streams_empty() || !flit_streams_empty()) && waited < 20000) begin
+          @(posedge clk_core);
+          waited++;
+        end
         base = last_header_store_time;
       end
       3'd2: begin
@@ -198,8 +201,10 @@
     endcase
     if (waited >= 20000) fail("the transfers that trigger a reset never came");
     at = base + real'(arg[37:6]) / 1000.0;
+    if (reset_lag_on) at = away_from_edges(at > $realtime ? at : $realtime);
     if (at > $realtime) #(at - $realtime);
 
+    reset_lag_capture(arg[2:0]);
     if (arg[0]) begin
       rst_core_n = 1'b0;
       on_core_reset();
@@ -218,6 +223,7 @@
       apb_release_at = $realtime + apb_length;
       apb_release_pending = 1'b1;
     end
+    reset_lag_apply();
     // later records are applied while the reset is still asserted
     #(5.0);
   endtask

@@ -135,6 +135,7 @@
         ready_high_misses = 0;
       end
       KNOB_CREDIT_IN_RATE: credit_in_rate = value;
+      KNOB_LAG_PROBE: lag_probe_cycles = value;
       default: fail($sformatf("unknown knob %0d", knob));
     endcase
   endfunction
@@ -159,12 +160,15 @@
 
   function automatic void describe_pending();
     string text;
-    text = $sformatf("resets %0d%0d%0d busy %0d stores %0d flits %0d/%0d credits %0d+%0d apb %0d",
-                     rst_core_n, rst_net_n, presetn, core_busy, !store_streams_empty(), flit_stream[0].size(),
+    text = $sformatf("resets %0d%0d%0d busy %0d stores %0d store_ready %h flits %0d/%0d credits %0d+%0d apb %0d",
+                     rst_core_n, rst_net_n, presetn, core_busy, !store_streams_empty(), store_ready, flit_stream[0].size(),
                      flit_stream[1].size(), credit_stream.size(), return_key.size(), apb_outstanding);
     text = {text, $sformatf(" link messages %0d open %0d%0d, load queues waiting %0d, credits %0d early %0d",
                             tx_strict, link_open[0], link_open[1], rx_waiting(), credit_strict_total, early_key.size())};
     for (int q = 0; q < 16; q++) begin
+      if (store_stream[q].size() != 0 && !store_ready[q])
+        text = {text, $sformatf("; core %0d VC%0d holds a store to slot %0d with its store_ready low", q / 2, q % 2,
+                                arg_of(store_stream[q][0])[8:3])};
       if (tx_queue[q].size() != 0 && !optional_entry[tx_queue[q][0]])
         text = {text, $sformatf("; core %0d VC%0d awaits %h", q / 2, q % 2, data_of(tx_queue[q][0]))};
       if (rx_queue[q].size() != 0 && !optional_entry[rx_queue[q][0]])
@@ -184,7 +188,10 @@
     for (int q = 0; q < 16; q++) begin
       int kept [$];
       kept = {};
-      foreach (tx_queue[q][k]) if (!optional_entry[tx_queue[q][k]]) kept.push_back(tx_queue[q][k]);
+      foreach (tx_queue[q][k]) begin
+        if (!optional_entry[tx_queue[q][k]]) kept.push_back(tx_queue[q][k]);
+        else tx_unsent++;
+      end
       tx_queue[q] = kept;
       kept = {};
       begin
@@ -277,6 +284,10 @@
     ready_high_mask = '0;
     ready_high_misses = 0;
     tx_strict = 0;
+    tx_unsent = 0;
+    flushed_base = 0;
+    phase_errors = -1;
+    phase_skipping = 1'b0;
     credit_return_delay = 0;
     credit_in_rate = 0;
     credit_in_count = 0;
@@ -360,11 +371,50 @@
     end
   endfunction
 
+  // A phase that failed gives up the rest of its records, and what it left waiting is dropped, so
+  // that the next phase, which starts from a core reset, is judged on its own.
+  int phase_errors;
+  bit phase_skipping;
+
+  function automatic void drop_stimulus();
+    for (int q = 0; q < 16; q++) begin
+      store_stream[q].delete();
+      tx_queue[q].delete();
+      rx_queue[q].delete();
+      rx_open[q] = 1'b0;
+    end
+    flit_stream[0].delete();
+    flit_stream[1].delete();
+    credit_stream.delete();
+    return_key.delete();
+    return_due.delete();
+    apb_queue.delete();
+    apb_outstanding = apb_phase != 0 ? 1 : 0;
+    load_script.delete();
+    poll_mode = 0;
+    tx_strict = 0;
+    for (int v = 0; v < 2; v++) link_strict[v] = 1'b0;
+    for (int k = 0; k < 2048; k++) begin
+      credit_strict[k] = 0;
+      credit_optional[k] = 0;
+    end
+    credit_strict_total = 0;
+    early_key.delete();
+    early_deadline.delete();
+    rx_arrival.delete();
+    inflight_arrival = 0;
+    ready_low_mask = '0;
+    ready_high_mask = '0;
+    probe_armed = 1'b0;
+    for (int w = 0; w < WINDOWS; w++) window_active[w] = 1'b0;
+  endfunction
+
   task automatic finish_run();
     $display("summary: %0d stores, %0d flits out (%0d aborts), %0d flits in, %0d loads, %0d credits in, %0d credits out, %0d APB accesses (%0d refused while busy)",
              header_store_count, flit_count[0] + flit_count[1], abort_count[0] + abort_count[1], flit_in_count, load_count,
              credit_in_count, credit_out_count, apb_count, apb_busy_errors);
     if (latency_probes != 0) $display("worst launch latency %0.3f ns over %0d probes", latency_worst, latency_probes);
+    if (reset_lag_on) $display("reset model: %0d reset copies forced, %0d of them one edge late", reset_lag_copies, reset_lag_late);
     $display("FIGURE cycles %0d", scan_clock_on ? scan_cycles : core_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);
@@ -423,6 +473,7 @@
       arg = arg_of(index);
       data = data_of(index);
       if (op == OP_END) break;
+      if (phase_skipping && op != OP_PHASE) continue;
       case (op)
         OP_STORE: store_stream[int'(arg[2:0]) * 2 + int'(arg[5])].push_back(index);
         OP_FLIT: flit_stream[arg[0]].push_back(index);
@@ -491,14 +542,25 @@
           mark_flits_in = flit_in_count;
           mark_flits_out = flit_count[0] + flit_count[1];
         end
+        OP_PHASE: begin
+          if (phase_skipping) begin
+            drop_stimulus();
+            $display("%0.3f ns: the rest of the phase before was skipped after its errors", $realtime);
+          end
+          phase_skipping = 1'b0;
+          phase_errors = errors;
+          $display("%0.3f ns: phase %0d", $realtime, arg[31:0]);
+        end
         default: begin
           fail($sformatf("record %0d has an unknown op %h", index, op));
           break;
         end
       endcase
       if (errors > 30) break;
+      if (phase_errors >= 0 && errors > phase_errors) phase_skipping = 1'b1;
     end
 
+    if (phase_skipping) drop_stimulus();
     if (errors <= 30) begin
       wait_idle(20000, 64);
       while (windows_open()) @(posedge clk_core);

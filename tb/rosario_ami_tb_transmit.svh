@@ -108,6 +108,8 @@
 
   int tx_queue [16][$];
   int tx_strict;
+  // messages that a reset left open and that never left, since the last TX_FLUSHED base read
+  int tx_unsent;
   bit link_open [2];
   bit link_strict [2];
   bit link_cut [2];
@@ -132,7 +134,9 @@
       index = tx_queue[queue][0];
       if (tx_header_matches(index, header)) return index;
       if (!optional_entry[index]) return -1;
+      // an optional message passed over never leaves
       void'(tx_queue[queue].pop_front());
+      tx_unsent++;
     end
     return -1;
   endfunction

@@ -28,7 +28,7 @@ if os.path.exists("design.json"):
 if not runs:
     runs = ["+test=workload", "+test=store", "+test=credit", "+test=link", "+test=receive", "+test=apb",
             "+test=reset_core", "+test=reset_net", "+test=reset_all +verilator+rand+reset+2 +verilator+seed+7",
-            "+test=reset_sweep", "+test=test_mode"]
+            "+test=reset_sweep", "+test=test_mode", "+test=reset_split +reset_lag +verilator+error+limit+50"]
 print("\n".join(runs))
 EOF
 )
@@ -37,9 +37,10 @@ if [ "${1:-}" = "--no-build" ]; then
     shift
 else
     echo "building the bench"
-    # unlike the sign-off build, this one checks the RTL's assertions too
+    # The design's assertions run here as in the sign-off build. RESET_SPLIT adds the model of the reset
+    # synchronizers, which forces ports inside the design and so stays out of the sign-off build.
     if ! verilator --binary --timing --assert -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
-            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique \
+            -Wno-MODDUP -Wno-TIMESCALEMOD -Wno-ZERODLY --x-initial unique --x-assign unique -DRESET_SPLIT \
             -Itb --top-module rosario_ami_tb --Mdir "$build/obj" -o bench \
             "${rtl[@]}" tb/rosario_ami_tb.sv > "$build/build.log" 2>&1; then
         grep -m 5 "%Error" "$build/build.log"
@@ -72,7 +73,7 @@ for run in "${runs[@]}"; do
     fi
     printf '%-60s %s %6.1f s\n' "$name" "$verdict" "$seconds"
     if [ $verdict = FAIL ]; then
-        grep -m 3 -E "^ERROR|BENCH FAIL|%Error" "$log" | sed 's/^/    /'
+        grep -m 6 -E "^ERROR|BENCH FAIL|%Error" "$log" | sed 's/^/    /'
     fi
 done
 printf 'all runs: %.1f s, %d failed\n' "$total" "$failed"

@@ -28,6 +28,7 @@ OP_SYNC = 0x11
 OP_NOTE = 0x12
 OP_MARK = 0x13
 OP_SAME_VISIBILITY = 0x14
+OP_PHASE = 0x15
 CASE_MAGIC = 0x524F4D31
 RECORDS = 65536
 
@@ -42,6 +43,7 @@ READY_LOW = 8
 STORE_RATE = 9
 READY_HIGH = 10
 CREDIT_IN_RATE = 11
+LAG_PROBE = 12
 
 READY_ALWAYS = 0
 READY_HALF = 1
@@ -239,6 +241,12 @@ class Case:
     def note(self, number):
         self.record(OP_NOTE, number)
 
+    def phase(self, number):
+        """A part of the case that is judged on its own: once it fails, the bench skips to the next phase,
+        which must start from a core reset."""
+        self.flush()
+        self.record(OP_PHASE, number)
+
     def set(self, knob, value):
         self.flush()
         self.record(OP_SET, knob | value << 8)
@@ -275,15 +283,16 @@ class Case:
         self.record(OP_APB_WRITE, address | 1 << 13, value)
 
     def apb_read(self, address, nonblocking=False, may_error=False, low=None, high=None, mask=None, status=False,
-                 status_edge=False):
-        """status_edge judges STATUS[1] to the PCLK edge after a network reset."""
+                 status_edge=False, flushed_base=False, flushed_check=False):
+        """status_edge judges STATUS[1] to the PCLK edge after a network reset. A TX_FLUSHED read may be the
+        base of the next flushed_check, which holds the rise since then to the messages that did not leave."""
         self.flush()
         error, model_low, model_high, model_mask = self.unit.apb_read(address)
         low = model_low if low is None else low
         high = model_high if high is None else high
         mask = model_mask if mask is None else mask
         self.record(OP_APB_READ, address | error << 12 | may_error << 13 | nonblocking << 14 | status << 15
-                    | status_edge << 16, low | high << 32 | mask << 64)
+                    | status_edge << 16 | flushed_base << 17 | flushed_check << 18, low | high << 32 | mask << 64)
 
     def apb_any(self, address, nonblocking=True):
         """A read whose value the traffic around it leaves open; only its completion is judged."""

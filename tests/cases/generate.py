@@ -7,7 +7,7 @@ import sys
 
 from case import (
     CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
-    FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, POLL,
+    FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, LAG_PROBE, POLL,
     POLL_ALWAYS, POLL_ARRIVAL, POLL_MASK, POLL_OFF, POLL_PENDING, READY_ALWAYS, READY_HALF, READY_HIGH, READY_LOW,
     READY_MOSTLY, READY_NEVER, RESET_APB, RESET_CORE, RESET_NET, STORE_RATE, TRIGGER_APB_START, TRIGGER_FLIT_IN,
     TRIGGER_HEADER_STORE, TRIGGER_LOAD, TRIGGER_NOW, Case, model,
@@ -1368,7 +1368,88 @@ def reset_sweep(steps_tx=22, steps_rx=18, step_tx_ps=650, step_rx_ps=560, steps_
     return case
 
 
-CASES = [workload, store, credit, link, receive, apb, reset_core, reset_net, reset_all, reset_sweep]
+def reset_split(net_resets=20, core_resets=2, apb_resets=8):
+    """Each reset alone in mid-traffic at random points of the cycle, for the reset synchronizer model.
+
+    Phase 1 probes the model, and phases 2 to 4 take rst_net_n, rst_core_n and presetn, each from a core reset.
+    """
+    case = Case("reset_split", 11)
+    pick = random.Random(11)
+    kept_node = 0x3F8
+    fresh = iter(range(0x010, 0x380))
+    steady = [0x380 + number for number in range(48)]
+
+    # the grant block alone held in network reset while a stream leaves
+    case.phase(1)
+    setup(case, 0x1D4)
+    case.note(1)
+    stream(case, 400, lambda number: 0x3C0 + number % 32)
+    case.wait(60)
+    case.set(LAG_PROBE, 48)
+    case.idle()
+
+    step = 2
+    for phase, mask, count in ((2, RESET_NET, net_resets), (3, RESET_CORE, core_resets), (4, RESET_APB, apb_resets)):
+        case.phase(phase)
+        case.reset(RESET_CORE)
+        case.idle()
+        setup(case, 0x1D4)
+        case.credit_table(kept_node, 17, 33)
+        case.idle()
+        case.apb_read(model.TX_FLUSHED, flushed_base=True)
+        for number in range(count):
+            case.note(step)
+            step += 1
+            case.set(FLIT_OUT_READY0, READY_MOSTLY)
+            case.set(FLIT_OUT_READY1, READY_MOSTLY)
+            # a network reset leaves the counters of its nodes open, so each takes fresh ones
+            nodes = [next(fresh) for _ in range(24)] if mask == RESET_NET else steady
+            stream(case, 48, lambda index: nodes[index % len(nodes)], length=lambda index: 1 + index * 3 % 5,
+                   start=number * 48)
+            for index in range(24):
+                case.incoming(index % 2, index % 8, 1 + index % 5)
+            if mask == RESET_NET:
+                # while the stores still come, so that grants are under way
+                case.reset(RESET_NET, TRIGGER_NOW, pick.randrange(20_000, 160_000))
+            elif mask == RESET_CORE:
+                case.reset(RESET_CORE, TRIGGER_HEADER_STORE, pick.randrange(0, 6_000))
+            else:
+                # An access in flight that writes a table with the value it already holds. Every second reset
+                # falls in the CLK_CORE cycle in which the core half takes the access up, 12.0 to 13.3 ns after
+                # its setup phase at the bench's clock phases, the others anywhere in the access.
+                handler = number % 8
+                case.apb_write(model.HANDLER_INDEX, handler)
+                case.apb_write(model.HANDLER_DATA, 1 << 31 | handler << 28 | 0x0100000 + handler * 0x40, nonblocking=True)
+                offset = pick.randrange(12_100, 13_200) if number % 2 else pick.randrange(0, 90_000)
+                case.reset(RESET_APB, TRIGGER_APB_START, offset)
+            case.set(FLIT_OUT_READY0, READY_ALWAYS)
+            case.set(FLIT_OUT_READY1, READY_ALWAYS)
+            case.idle(timeout=4000)
+            if mask == RESET_CORE:
+                for handler in range(8):
+                    case.map_handler(handler, handler)
+                case.credit_table(kept_node, 17, 33)
+                case.idle()
+                case.apb_read(model.TX_FLUSHED, flushed_base=True)
+            else:
+                case.apb_read(model.TX_FLUSHED, flushed_check=True)
+                case.read_credits(kept_node)
+            if mask == RESET_APB:
+                case.apb_write(model.NODE_ID, 0x1D4)
+                for handler in (0, number % 8):
+                    case.apb_write(model.HANDLER_INDEX, handler)
+                    case.apb_read(model.HANDLER_DATA)
+                case.read_credits(0)
+            # every store pair takes stores again
+            case.set(READY_HIGH, 0xFFFF)
+            case.wait(16)
+            case.set(READY_HIGH, 0)
+        case.idle()
+        case.read_counters()
+    return case
+
+
+CASES = [workload, store, credit, link, receive, apb, reset_core, reset_net, reset_all, reset_sweep, reset_split]
 
 
 def main(names):
