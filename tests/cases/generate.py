@@ -1130,8 +1130,8 @@ def reset_core():
     for number, offset in enumerate(range(50, 1250, 100)):
         core = (number * 3 + 1) % 8
         vc = number % 2
-        for handler in range(8):
-            case.map_handler(handler, handler)
+        # the init walk left every handler entry invalid, and only this core's is needed
+        case.map_handler(core, core)
         case.set(POLL, POLL_OFF)
         for _ in range(6):
             case.incoming(vc, core, 5)
