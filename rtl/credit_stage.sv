@@ -1,8 +1,8 @@
 module credit_stage (
   input  logic        clock,
   input  logic        reset_n,
-  // retimed, because the launch queues that the grant decision loads are kept through rst_net_n
-  input  logic        net_reset_retimed_n,
+  // rst_net_n retimed, because the launch queues that the grant decision loads are kept through it
+  input  logic        net_reset_n,
   input  logic        scan_en,
   input  logic [7:0]  credit_init,
   output logic        walk_active,
@@ -213,7 +213,7 @@ module credit_stage (
   assign bank_open = request_idle & ~aged_banks;
 
   for (genvar vc = 0; vc < 2; vc++) begin : g_eligible
-    assign eligible[vc] = candidate_valid[vc] & ~parked[vc] & grant_room[vc] & net_reset_retimed_n & run & |(bank_open & candidate_onehot[vc]);
+    assign eligible[vc] = candidate_valid[vc] & ~parked[vc] & grant_room[vc] & net_reset_n & run & |(bank_open & candidate_onehot[vc]);
   end
 
   // The decision is made twice, from two copies of the round-robin state, so that the
@@ -444,7 +444,7 @@ module credit_stage (
     assign count_nonzero = use_last ? last_nonzero : stored_nonzero;
 
     // a live launch takes a credit when old + coalesced is non-zero
-    assign launch_ok = is_launch & e_launch_live & net_reset_retimed_n;
+    assign launch_ok = is_launch & e_launch_live & net_reset_n;
     assign decrement = launch_ok & ~addend_nonzero;
     assign addend = (launch_ok & addend_nonzero) ? addend_raw - 8'd1 : addend_raw;
     assign total = {1'b0, count} + {1'b0, addend};
@@ -506,8 +506,8 @@ module credit_stage (
   assign granted = |bank_grant;
   assign has_credit = |bank_credit;
   assign checked = e_launch_valid & e_launch_live;
-  assign denied = checked & net_reset_retimed_n & ~has_credit;
-  assign held = checked & ~net_reset_retimed_n;
+  assign denied = checked & net_reset_n & ~has_credit;
+  assign held = checked & ~net_reset_n;
   assign pop = {2{granted}} & {e_launch_vc, ~e_launch_vc};
   assign rewind = {2{stopped}} & {e_launch_vc, ~e_launch_vc};
 
@@ -574,7 +574,7 @@ module credit_stage (
 
   launch_in_its_bank: assert property (@(posedge clock) disable iff (!reset_n) !(e_launch_valid && !launch_here[e_launch_bank]));
   one_launch_in_stage_e: assert property (@(posedge clock) disable iff (!reset_n) (launch_here & (launch_here - 4'd1)) == 4'd0);
-  no_grant_in_network_reset: assert property (@(posedge clock) disable iff (!reset_n) !(grant_valid && !net_reset_retimed_n));
+  no_grant_in_network_reset: assert property (@(posedge clock) disable iff (!reset_n) !(grant_valid && !net_reset_n));
   no_operation_in_walk: assert property (@(posedge clock) disable iff (!reset_n) !(walking && (launch || request_issue || (drain_select != 4'd0))));
   vc_copies_agree: assert property (@(posedge clock) disable iff (!reset_n) (e_launch_other == ~e_launch_vc) && (e_lane_other[0] == ~e_lane[0]) && (e_lane_other[3] == ~e_lane[3]) && (e_vc_other[0] == ~e_vc[0]) && (e_vc_other[1] == ~e_vc[1]) && (e_vc_other[2] == ~e_vc[2]) && (e_vc_other[3] == ~e_vc[3]));
   decision_copies_agree: assert property (@(posedge clock) disable iff (!reset_n) (prefer_other == ~prefer) && (issue == issue_here));

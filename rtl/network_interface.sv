@@ -114,11 +114,12 @@ module network_interface (
     .q     (busy_net)
   );
 
-  // A FIFO end whose handshake reaches state kept through one of the resets takes the
-  // retimed crossing reset: both ends of the transmit and credit-out FIFOs (TX_FLUSHED
-  // through the staging queue, the link registers of net_transmit) and the core end of the
-  // credit-in FIFO (the coalescer). The other ends keep the copies that assert at once, like
-  // dispatch and net_receive beside them, which clear all that they load from those ends.
+  // The FIFO ends take the retimed crossing resets, except the core ends of the receive
+  // FIFOs. The staging queue, the coalescer and net_transmit keep state through one of the
+  // resets and read the handshakes of their ends. net_receive keeps the copy that asserts at
+  // once for its ready registers, and its ends stay ready while it may still hold a flit or a
+  // credit. The core ends of the receive FIFOs keep that copy too, so that they show no flit
+  // by the edge at which dispatch, on retimed resets, starts its flush.
 
   // flit FIFOs
   for (genvar vc = 0; vc < 2; vc++) begin : g_vc
@@ -140,7 +141,7 @@ module network_interface (
     async_fifo #(.WIDTH(131)) u_receive_fifo (
       .test_enable   (scan_en),
       .write_clock   (clk_net),
-      .write_reset_n (crossing_reset_net_n),
+      .write_reset_n (crossing_reset_net_retimed_n),
       .write_valid   (receive_valid[vc]),
       .write_ready   (receive_ready[vc]),
       .write_data    ({receive_head, receive_tail, receive_abort, receive_data}),
@@ -172,7 +173,7 @@ module network_interface (
   async_fifo #(.WIDTH(11)) u_credit_in_fifo (
     .test_enable   (scan_en),
     .write_clock   (clk_net),
-    .write_reset_n (crossing_reset_net_n),
+    .write_reset_n (crossing_reset_net_retimed_n),
     .write_valid   (credit_arrival_valid),
     .write_ready   (credit_arrival_ready),
     .write_data    ({credit_arrival_vc, credit_arrival_node}),

@@ -2,6 +2,8 @@ module receive_path (
   input  logic         clk_core,
   input  logic         core_reset_n,
   input  logic         net_reset_core_n,
+  input  logic         core_reset_retimed_n,
+  input  logic         net_reset_core_retimed_n,
   input  logic         core_busy,
   output logic         walk_active,
   input  logic         scan_en,
@@ -200,10 +202,13 @@ module receive_path (
     .read_data    (table_entry)
   );
 
+  // Dispatch pops without a reset term, because the core ends of the receive FIFOs show no
+  // flit while either reset is low. It takes both resets retimed, so that its flush never
+  // starts at an edge before the one at which those FIFO ends stop.
   receive_dispatch u_receive_dispatch (
     .clock           (clk_core),
-    .reset_n         (core_reset_n),
-    .net_reset_n     (net_reset_core_n),
+    .reset_n         (core_reset_retimed_n),
+    .net_reset_n     (net_reset_core_retimed_n),
     .test_enable     (scan_en),
     .rx_flit_valid   (rx_flit_valid),
     .rx_flit_ready   (rx_flit_ready),

@@ -74,6 +74,7 @@ module rosario_ami #(
   logic         clock_apb;
 
   logic         core_reset_n;
+  logic         core_reset_retimed_n;
   logic         net_reset_core_n;
   logic         net_reset_core_retimed_n;
   logic         crossing_reset_core_n;
@@ -157,7 +158,7 @@ module rosario_ami #(
     .clock           (clock_core),
     .reset_n_async   (rst_core_n),
     .reset_n         (core_reset_n),
-    .reset_n_retimed ()
+    .reset_n_retimed (core_reset_retimed_n)
   );
 
   reset_sync u_net_reset_core_sync (
@@ -310,38 +311,40 @@ module rosario_ami #(
   );
 
   receive_path u_receive (
-    .clk_core                (clock_core),
-    .core_reset_n            (core_reset_n),
-    .net_reset_core_n        (net_reset_core_n),
-    .core_busy               (core_busy),
-    .walk_active             (walk_active_receive),
-    .scan_en                 (scan_en),
-    .rx_flit_valid           (rx_flit_valid),
-    .rx_flit_ready           (rx_flit_ready),
-    .rx_flit_head            (rx_flit_head),
-    .rx_flit_tail            (rx_flit_tail),
-    .rx_flit_abort           (rx_flit_abort),
-    .rx_flit_data            (rx_flit_data),
-    .credit_out_valid        (core_credit_out_valid),
-    .credit_out_ready        (core_credit_out_ready),
-    .credit_out_node         (core_credit_out_node),
-    .credit_out_vc           (core_credit_out_vc),
-    .load_valid              (load_valid),
-    .load_ready              (load_ready),
-    .load_core               (load_core),
-    .load_vc                 (load_vc),
-    .load_data_valid         (load_data_valid),
-    .load_data_empty         (load_data_empty),
-    .load_data_head          (load_data_head),
-    .load_data_tail          (load_data_tail),
-    .load_data               (load_data),
-    .table_request           (table_request),
-    .table_write             (table_write),
-    .table_address           (table_address),
-    .table_write_data        (table_write_data),
-    .handler_index           (handler_index),
-    .table_done_receive      (table_done_receive),
-    .table_read_data_receive (table_read_data_receive)
+    .clk_core                 (clock_core),
+    .core_reset_n             (core_reset_n),
+    .net_reset_core_n         (net_reset_core_n),
+    .core_reset_retimed_n     (core_reset_retimed_n),
+    .net_reset_core_retimed_n (net_reset_core_retimed_n),
+    .core_busy                (core_busy),
+    .walk_active              (walk_active_receive),
+    .scan_en                  (scan_en),
+    .rx_flit_valid            (rx_flit_valid),
+    .rx_flit_ready            (rx_flit_ready),
+    .rx_flit_head             (rx_flit_head),
+    .rx_flit_tail             (rx_flit_tail),
+    .rx_flit_abort            (rx_flit_abort),
+    .rx_flit_data             (rx_flit_data),
+    .credit_out_valid         (core_credit_out_valid),
+    .credit_out_ready         (core_credit_out_ready),
+    .credit_out_node          (core_credit_out_node),
+    .credit_out_vc            (core_credit_out_vc),
+    .load_valid               (load_valid),
+    .load_ready               (load_ready),
+    .load_core                (load_core),
+    .load_vc                  (load_vc),
+    .load_data_valid          (load_data_valid),
+    .load_data_empty          (load_data_empty),
+    .load_data_head           (load_data_head),
+    .load_data_tail           (load_data_tail),
+    .load_data                (load_data),
+    .table_request            (table_request),
+    .table_write              (table_write),
+    .table_address            (table_address),
+    .table_write_data         (table_write_data),
+    .handler_index            (handler_index),
+    .table_done_receive       (table_done_receive),
+    .table_read_data_receive  (table_read_data_receive)
   );
 
   apb_registers u_registers (

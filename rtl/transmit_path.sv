@@ -190,7 +190,7 @@ module transmit_path #(
   credit_stage u_credit_stage (
     .clock                 (clk_core),
     .reset_n               (core_reset_n),
-    .net_reset_retimed_n   (net_reset_core_retimed_n),
+    .net_reset_n           (net_reset_core_retimed_n),
     .scan_en               (scan_en),
     .credit_init           (credit_init),
     .walk_active           (walk_active),
