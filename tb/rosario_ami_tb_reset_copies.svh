@@ -8,46 +8,29 @@
 `RESET_COPY(launch_queue_vc1, dut.u_transmit.g_vc[1].u_launch_queue.reset_n, dut.core_reset_n, clk_core, 1)
 `RESET_COPY(credit_coalescer, dut.u_transmit.u_credit_coalescer.reset_n, dut.core_reset_n, clk_core, 1)
 `RESET_COPY(credit_stage_core, dut.u_transmit.u_credit_stage.reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(credit_stage_net, dut.u_transmit.u_credit_stage.net_reset_n, dut.net_reset_core_n, clk_core, 2)
-`RESET_COPY(slot_buffer_flush, dut.u_transmit.u_slot_buffer.flush_n, dut.core_reset_n & dut.net_reset_core_n, clk_core, 3)
-`RESET_COPY(staging_queue_flush, dut.u_transmit.u_staging_queue.reset_n, dut.core_reset_n & dut.net_reset_core_n, clk_core, 3)
+`RESET_COPY(slot_buffer_flush, dut.u_transmit.u_slot_buffer.flush_n, dut.core_reset_n & dut.net_reset_core_retimed_n, clk_core, 1)
+`RESET_COPY(staging_queue_flush, dut.u_transmit.u_staging_queue.reset_n, dut.core_reset_n & dut.net_reset_core_retimed_n, clk_core, 1)
 `RESET_COPY(transmit_status_core, dut.u_transmit.u_transmit_status.reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(transmit_status_flush, dut.u_transmit.u_transmit_status.flush_n, dut.core_reset_n & dut.net_reset_core_n, clk_core, 3)
+`RESET_COPY(transmit_status_flush, dut.u_transmit.u_transmit_status.flush_n, dut.core_reset_n & dut.net_reset_core_retimed_n, clk_core, 1)
 
 // CLK_CORE, core ends of the crossings
 `RESET_COPY(network_core, dut.u_network.core_reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(transmit_fifo_vc0_write, dut.u_network.g_vc[0].u_transmit_fifo.write_reset_n, dut.crossing_reset_core_n, clk_core, 3)
-`RESET_COPY(transmit_fifo_vc1_write, dut.u_network.g_vc[1].u_transmit_fifo.write_reset_n, dut.crossing_reset_core_n, clk_core, 3)
 `RESET_COPY(receive_fifo_vc0_read, dut.u_network.g_vc[0].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
 `RESET_COPY(receive_fifo_vc1_read, dut.u_network.g_vc[1].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
-`RESET_COPY(credit_out_fifo_write, dut.u_network.u_credit_out_fifo.write_reset_n, dut.crossing_reset_core_n, clk_core, 3)
-`RESET_COPY(credit_in_fifo_read, dut.u_network.u_credit_in_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
 
 // CLK_CORE, receive path; its own logic takes the ports of receive_path, its units their own
 `RESET_COPY(receive_path_core, dut.u_receive.core_reset_n, dut.core_reset_n, clk_core, 1)
 `RESET_COPY(receive_path_net, dut.u_receive.net_reset_core_n, dut.net_reset_core_n, clk_core, 2)
-`RESET_COPY(receive_dispatch_core, dut.u_receive.u_receive_dispatch.reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(receive_dispatch_net, dut.u_receive.u_receive_dispatch.net_reset_n, dut.net_reset_core_n, clk_core, 2)
 `RESET_COPY(receive_buffer, dut.u_receive.u_receive_buffer.reset_n, dut.core_reset_n, clk_core, 1)
 `RESET_COPY(load_port, dut.u_receive.u_load_port.reset_n, dut.core_reset_n, clk_core, 1)
 
 // CLK_CORE, core half of the table handshake
 `RESET_COPY(table_access_core, dut.u_registers.u_table_access.core_reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(table_access_apb, dut.u_registers.u_table_access.apb_reset_core_n, dut.apb_reset_core_n, clk_core, 4)
-`RESET_COPY(table_request_capture, dut.u_registers.u_table_access.u_request_capture.reset_n, dut.core_reset_n & dut.apb_reset_core_n, clk_core, 5)
-`RESET_COPY(table_response, dut.u_registers.u_table_access.u_response.reset_n, dut.apb_reset_core_n, clk_core, 4)
+`RESET_COPY(table_request_capture, dut.u_registers.u_table_access.u_request_capture.reset_n, dut.core_reset_n & dut.apb_reset_core_retimed_n, clk_core, 1)
 
 // CLK_NET
-`RESET_COPY(net_transmit_crossing, dut.u_network.u_net_transmit.crossing_reset_n, dut.crossing_reset_net_n, clk_net, 3)
 `RESET_COPY(net_transmit_net, dut.u_network.u_net_transmit.net_reset_n, dut.net_reset_n, clk_net, 2)
-`RESET_COPY(net_transmit_core, dut.u_network.u_net_transmit.core_reset_net_n, dut.core_reset_net_n, clk_net, 1)
 `RESET_COPY(net_receive_crossing, dut.u_network.u_net_receive.crossing_reset_n, dut.crossing_reset_net_n, clk_net, 3)
-`RESET_COPY(transmit_fifo_vc0_read, dut.u_network.g_vc[0].u_transmit_fifo.read_reset_n, dut.crossing_reset_net_n, clk_net, 3)
-`RESET_COPY(transmit_fifo_vc1_read, dut.u_network.g_vc[1].u_transmit_fifo.read_reset_n, dut.crossing_reset_net_n, clk_net, 3)
-`RESET_COPY(receive_fifo_vc0_write, dut.u_network.g_vc[0].u_receive_fifo.write_reset_n, dut.crossing_reset_net_n, clk_net, 3)
-`RESET_COPY(receive_fifo_vc1_write, dut.u_network.g_vc[1].u_receive_fifo.write_reset_n, dut.crossing_reset_net_n, clk_net, 3)
-`RESET_COPY(credit_out_fifo_read, dut.u_network.u_credit_out_fifo.read_reset_n, dut.crossing_reset_net_n, clk_net, 3)
-`RESET_COPY(credit_in_fifo_write, dut.u_network.u_credit_in_fifo.write_reset_n, dut.crossing_reset_net_n, clk_net, 3)
 
 // PCLK; the access sequencing takes the port of apb_registers, each register its own
 `RESET_COPY(apb_registers, dut.u_registers.apb_reset_n, dut.apb_reset_n, pclk, 4)
