@@ -535,8 +535,8 @@ Register map
    * - 0x04C
      - ``TX_FLUSHED``
      - RO, H
-     - [15:0] granted messages discarded by a network reset before their head entered the transmit FIFO, including
-       one whose head leaves in the first cycle of the reset
+     - [15:0] granted messages discarded by a network reset before their head entered the transmit FIFO. Grants
+       and the FIFO both go on up to the first CLK_CORE edge after the assertion.
      - 0 (``rst_core_n``)
    * - 0x050
      - ``RX_DROP_UNMAPPED``
@@ -600,7 +600,12 @@ takes place. The effect of every reset on traffic is given in the specification,
      - as in normal operation
      - as in normal operation
    * - ``flit_out_valid``
-     - 1 for one cycle for a flit already in a pending register, then only for abort tails
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 1 for one cycle for a flit
+       already in a pending register, then only for abort tails
+     - 0
+     - as in normal operation
+   * - ``flit_out_data``
+     - as in normal operation
      - 0
      - as in normal operation
    * - ``flit_in_ready``, ``credit_in_ready``
@@ -608,8 +613,8 @@ takes place. The effect of every reset on traffic is given in the specification,
      - 0
      - as in normal operation
    * - ``credit_out_valid``
-     - 0
-     - 0
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 0
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 0
      - as in normal operation
    * - ``pready``, ``pslverr``, ``prdata``
      - as in normal operation, H accesses fail
@@ -629,7 +634,7 @@ takes place. The effect of every reset on traffic is given in the specification,
        once ``STATUS[0]`` reads 0.
    * - ``rst_net_n``
      - ``flit_in_ready`` and ``credit_in_ready`` rise within 8 CLK_NET cycles of release, and launches are granted
-       again within 4 CLK_CORE cycles.
+       again within 5 CLK_CORE cycles.
    * - ``presetn``
      - An access whose setup phase falls inside the reset, or in any cycle after the release, is served. The
        register file leaves reset two PCLK cycles after the pin, and an access set up before that is answered in
@@ -637,9 +642,10 @@ takes place. The effect of every reset on traffic is given in the specification,
 
 A transfer in the first cycle in which a ready bit is 1 after a reset is served normally.
 
-After ``rst_core_n`` asserts, ``flit_out`` may show for one cycle a flit that was already in a pending register.
-From then on it shows only abort tails, one for each VC with an open message and alternating between the VCs, until
-each has been taken. An abort tail goes ahead of any new flit of its VC.
+After ``rst_core_n`` asserts, ``flit_out`` is loaded as in normal operation at the first CLK_NET edge. After that it
+may show for one cycle a flit that was already in a pending register, and from then on it shows only abort tails,
+one for each VC with an open message and alternating between the VCs, until each has been taken. An abort tail goes
+ahead of any new flit of its VC.
 
 Requests that meet
 ==================

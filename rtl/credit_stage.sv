@@ -1,6 +1,7 @@
 module credit_stage (
   input  logic        clock,
   input  logic        reset_n,
+  // rst_net_n retimed, because the launch queues that the grant decision loads are kept through it
   input  logic        net_reset_n,
   input  logic        scan_en,
   input  logic [7:0]  credit_init,

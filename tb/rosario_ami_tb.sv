@@ -90,6 +90,7 @@ module rosario_ami_tb;
   localparam logic [7:0] OP_NOTE = 8'h12;
   localparam logic [7:0] OP_MARK = 8'h13;
   localparam logic [7:0] OP_SAME_VISIBILITY = 8'h14;
+  localparam logic [7:0] OP_PHASE = 8'h15;
   localparam logic [31:0] CASE_MAGIC = 32'h524F_4D31;
 
   localparam int KNOB_FLIT_OUT_READY0 = 1;
@@ -103,6 +104,7 @@ module rosario_ami_tb;
   localparam int KNOB_STORE_RATE = 9;
   localparam int KNOB_READY_HIGH = 10;
   localparam int KNOB_CREDIT_IN_RATE = 11;
+  localparam int KNOB_LAG_PROBE = 12;
 
   localparam realtime SAMPLE = 0.05;
   localparam realtime NET_PERIOD = 1.0;
@@ -151,9 +153,13 @@ module rosario_ami_tb;
     forever #(core_period / 2.0) clk_core = ~clk_core & ~scan_clock_on;
   end
 
+  // the phase of CLK_NET against CLK_CORE can be moved for a measurement
+  realtime net_phase;
+
   initial begin
     clk_net = 1'b0;
-    #0.3;
+    if (!$value$plusargs("net_phase_ns=%f", net_phase)) net_phase = 0.3;
+    #(net_phase);
     forever #(NET_PERIOD / 2.0) clk_net = ~clk_net & ~scan_clock_on;
   end
 
@@ -227,6 +233,7 @@ module rosario_ami_tb;
   `include "rosario_ami_tb_transmit.svh"
   `include "rosario_ami_tb_receive.svh"
   `include "rosario_ami_tb_apb.svh"
+  `include "rosario_ami_tb_reset_model.svh"
   `include "rosario_ami_tb_reset.svh"
   `include "rosario_ami_tb_test_mode.svh"
   `include "rosario_ami_tb_sequencer.svh"
@@ -256,6 +263,12 @@ module rosario_ami_tb;
       flit_out_valid && flit_out_abort |-> !flit_out_head && flit_out_tail && flit_out_data == '0;
   endproperty
   assert property (abort_tail_is_bare) else fail("an abort flit is not a bare tail");
+
+  property scan_out_quiet;
+    @(posedge clk_core) disable iff (!checks_on)
+      !test_mode |-> scan_out == '0;
+  endproperty
+  assert property (scan_out_quiet) else fail("scan_out not 0 while test_mode is 0");
 
   property link_quiet_in_net_reset;
     @(posedge clk_net) disable iff (!checks_on)

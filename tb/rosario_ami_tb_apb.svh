@@ -1,5 +1,10 @@
   // APB master
 
+  // A network reset loses the messages whose head was in a transmit FIFO, in a pending register or in the
+  // flit output register without a count, and counts every other granted message that did not leave.
+  localparam int UNCOUNTED_MOST = 2 * (8 + 1) + 1;
+  int flushed_base;
+
   int apb_queue [$];
   int apb_outstanding;
   int apb_phase;
@@ -106,11 +111,12 @@
       fail($sformatf("APB %h: pslverr or prdata unknown", arg[11:0]));
       return;
     end
+    if ((write || pslverr) && prdata != '0)
+      fail($sformatf("APB %s %h: prdata %h with pslverr %0d, expected 0", write ? "write" : "read", arg[11:0], prdata, pslverr));
 
     if (expect_error) begin
       if (!pslverr) fail($sformatf("APB %s %h: pslverr expected", write ? "write" : "read", arg[11:0]));
       if (!fresh && apb_waits != 0) fail($sformatf("APB %h: error answered after %0d wait cycles, not at once", arg[11:0], apb_waits));
-      if (!write && prdata != 32'h0) fail($sformatf("APB %h: prdata %h with pslverr, expected 0", arg[11:0], prdata));
       return;
     end
 
@@ -165,6 +171,21 @@
       return;
     end
 
+    if (arg[17] || arg[18]) begin
+      // TX_FLUSHED against the messages that left open since the base read
+      value = prdata & 32'hFFFF;
+      if (arg[18]) begin
+        if (int'(value) - flushed_base > tx_unsent)
+          fail($sformatf("TX_FLUSHED rose by %0d, but only %0d granted messages did not leave", int'(value) - flushed_base, tx_unsent));
+        else if (tx_unsent - (int'(value) - flushed_base) > UNCOUNTED_MOST)
+          fail($sformatf("TX_FLUSHED rose by %0d, but %0d messages did not leave", int'(value) - flushed_base, tx_unsent));
+        else
+          $display("TX_FLUSHED rose by %0d, %0d messages did not leave", int'(value) - flushed_base, tx_unsent);
+      end
+      flushed_base = int'(value);
+      tx_unsent = 0;
+    end
+
     mask = data[95:64];
     value = prdata & mask;
     if (value < data[31:0] || value > data[63:32]) begin
@@ -177,6 +198,8 @@
 
   always @(posedge pclk) begin
     #(SAMPLE);
+    if (checks_on && apb_low_edges >= 2 && (pready || pslverr || prdata != '0))
+      fail($sformatf("pready %0d pslverr %0d prdata %h in presetn, expected all 0", pready, pslverr, prdata));
     if (!presetn) begin
       // the access in flight is lost with the reset
       if (apb_phase != 0) apb_outstanding--;
@@ -207,4 +230,8 @@
       end
       if (apb_phase == 3) apb_phase = 0;
     end
+    // pready only in an access phase, and the bus has just been driven for the cycle that pready is for;
+    // the first edge in presetn may still end the access that the reset cut
+    if (checks_on && pready && !(psel && penable) && apb_low_edges != 1)
+      fail($sformatf("pready 1 outside an access phase (psel %0d penable %0d)", psel, penable));
   end
