@@ -20,7 +20,6 @@ module receive_dispatch (
 
   output logic [1:0]   write_valid,
   input  logic [1:0]   write_ready,
-  input  logic [1:0]   write_sure,
   output logic [3:0]   write_queue [2],
   output logic [1:0]   write_bank [2],
   output logic [7:0]   write_address [2],
@@ -465,8 +464,8 @@ module receive_dispatch (
     assign message_source[vc] = source_m;
     assign message_source_vc[vc] = source_vc_m;
 
-    // write register of this VC, free when empty or sure to leave this cycle
-    assign write_free[vc] = ~write_valid[vc] | write_sure[vc];
+    // write register of this VC, free when empty or when its write leaves this cycle
+    assign write_free[vc] = ~write_valid[vc] | write_ready[vc];
     assign write_load[vc] = act[vc] & needs_write[vc];
 
     always_ff @(posedge clock) begin

@@ -57,7 +57,6 @@ module receive_path (
 
   logic [1:0]   write_valid;
   logic [1:0]   write_ready;
-  logic [1:0]   write_sure;
   logic [3:0]   write_queue [2];
   logic [1:0]   write_bank [2];
   logic [7:0]   write_address [2];
@@ -218,7 +217,6 @@ module receive_path (
     .read_taken      (read_taken),
     .write_valid     (write_valid),
     .write_ready     (write_ready),
-    .write_sure      (write_sure),
     .write_queue     (write_queue),
     .write_bank      (write_bank),
     .write_address   (write_address),
@@ -240,7 +238,6 @@ module receive_path (
     .test_enable     (scan_en),
     .write_valid     (write_valid),
     .write_ready     (write_ready),
-    .write_sure      (write_sure),
     .write_queue     (write_queue),
     .write_bank      (write_bank),
     .write_address   (write_address),
