@@ -33,7 +33,14 @@ derate and are estimates. Departures from the specification's general rules and 
 the integration notes, section Known limits.
 
 RTL freeze: the RTL in rtl/ is frozen at commit 1e12709. A later RTL change needs a reason from a report, a review
-or a failing test, and is listed here with it. None has been made.
+or a failing test, and is listed here with it. Four changes, each on a defect report, were made after freeze:
+
+| change | commit | reason | test |
+|---|---|---|---|
+| logic that a reset must keep takes a copy of that reset retimed by one flop of its clock (`reset_n_retimed` of `reset_sync`) | da642a2 | an asynchronously asserted reset reached decisions that load kept state, so flops at one edge could take different values of it: a granted message was lost and its store pair hung (`rst_net_n`), a table access started with a cleared request (`presetn`) | run `reset_split` |
+| the load and flit data registers load no flit at the first edge of a reset | da642a2 | `load_data` showed the fetched flit for one cycle after `rst_core_n` asserted, with `load_data_valid` at 0 | run `reset_core`, step 4 |
+| the receive write register is freed as its write leaves, and the four write-buffer entries are shared by the banks | a2b9e7b | one VC alone was taken at 0.95 flits per CLK_CORE cycle | run `receive`, step 14 |
+| the coalescer assertion `fold_apart_from_drain` judges the selected outcome only (an assertion, no logic) | da642a2 | it fired on legal input, a credit for every counter before the first store | run `credit`, step 0 |
 
 ## Targets and results
 
