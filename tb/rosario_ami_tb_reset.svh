@@ -87,6 +87,10 @@
 
   function automatic void on_core_reset();
     core_resets++;
+    abort_watch = rst_net_n;
+    abort_watch_since = $realtime;
+    abort_edges = 0;
+    abort_shown_vc = -1;
     core_busy = 1'b1;
     core_busy_since = $realtime;
     walk_done = 1'b0;
@@ -116,6 +120,7 @@
 
   function automatic void on_net_reset(bit keep_tx, bit keep_rx);
     net_resets++;
+    abort_watch = 1'b0;
     net_reset_since = $realtime;
     // the router side of the link is reset with this block's network side
     for (int v = 0; v < 2; v++) begin

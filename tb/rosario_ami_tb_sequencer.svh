@@ -285,6 +285,10 @@
     ready_high_misses = 0;
     tx_strict = 0;
     tx_unsent = 0;
+    abort_watch = 1'b0;
+    abort_watch_since = 0.0;
+    abort_edges = 0;
+    abort_shown_vc = -1;
     flushed_base = 0;
     phase_errors = -1;
     phase_skipping = 1'b0;

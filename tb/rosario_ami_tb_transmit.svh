@@ -224,6 +224,34 @@
 
   initial flit_out_ready = 2'b11;
 
+  // Abort tails after rst_core_n alone. From the third CLK_NET edge after the assertion, flit_out
+  // shows only abort tails, in every cycle until each VC with a cut message has had its own taken,
+  // and it takes turns between the VCs while both wait. An edge at the time of the assertion counts
+  // as one before it.
+  bit abort_watch;
+  realtime abort_watch_since;
+  int abort_edges;
+  int abort_shown_vc;
+
+  function automatic void abort_order_check();
+    int waiting;
+    string open_vcs;
+    if ($realtime - SAMPLE > abort_watch_since + 0.001) abort_edges++;
+    waiting = int'(link_open[0]) + int'(link_open[1]);
+    open_vcs = waiting == 2 ? "VC0 and VC1 wait" : (link_open[0] ? "VC0 waits" : "VC1 waits");
+    if (abort_edges >= 3) begin
+      if (flit_out_valid && !flit_out_abort)
+        fail($sformatf("%0d CLK_NET edges into rst_core_n, flit_out shows a flit that is not an abort tail", abort_edges));
+      else if (waiting != 0 && !flit_out_valid)
+        fail($sformatf("%0d CLK_NET edges into rst_core_n, flit_out shows nothing while %s for the abort tail of a cut message",
+                       abort_edges, open_vcs));
+      else if (waiting == 2 && flit_out_valid && abort_shown_vc == int'(flit_out_vc))
+        fail($sformatf("%0d CLK_NET edges into rst_core_n, flit_out shows VC%0d twice in a row while both VCs wait for their abort tails",
+                       abort_edges, flit_out_vc));
+    end
+    abort_shown_vc = flit_out_valid ? int'(flit_out_vc) : -1;
+  endfunction
+
   always @(posedge clk_net) begin
     logic [1:0] ready;
     #(SAMPLE);
@@ -236,6 +264,10 @@
         fail("flit_out control is unknown");
       if (net_low_edges >= 2 && flit_out_valid) fail("flit_out_valid high while rst_net_n is asserted");
       if (rst_net_n && net_high_edges < 3 && flit_out_valid) fail("flit_out_valid high before the network reset can have left its synchronizer");
+      if (abort_watch) begin
+        if (!rst_core_n && rst_net_n) abort_order_check();
+        else abort_watch = 1'b0;
+      end
       if (flit_out_valid && ready[flit_out_vc])
         flit_out_seen(int'(flit_out_vc), flit_out_head, flit_out_tail, flit_out_abort, flit_out_data);
     end

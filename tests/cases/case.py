@@ -340,10 +340,11 @@ class Case:
         """Later resets count flits from here."""
         self.record(OP_MARK)
 
-    def reset_after_flits_out(self, mask, count):
-        """Asserts the reset as the count-th flit after the mark leaves on flit_out."""
+    def reset_after_flits_out(self, mask, count, offset_ps=0):
+        """Asserts the reset offset_ps after the CLK_NET edge at which the count-th flit after the mark
+        leaves on flit_out."""
         assert len(self.unit.transmitted) > self.flushed_tx, "no message leaves to trigger the reset"
-        self.reset(mask, TRIGGER_FLIT_OUT_COUNT, count=count)
+        self.reset(mask, TRIGGER_FLIT_OUT_COUNT, offset_ps, count=count)
 
     def incoming_cut(self, vc, handler, length, sent, mask):
         """A message on flit_in whose first sent flits pass before the reset and the rest after it."""

@@ -1149,6 +1149,15 @@ def reset_core():
     for number in range(20):
         case.incoming(number % 2, number % 8, 1 + number % 5)
     case.idle()
+
+    # a core reset while five-flit messages are open on both VCs of the link, flit_out always ready
+    case.note(5)
+    for number, (sent, offset) in enumerate(((4, 250), (7, 700), (10, 450), (13, 900))):
+        case.mark()
+        stream(case, 4, lambda message: 0x180 + number * 4 + message, length=lambda message: 5,
+               cores=(number, number + 4))
+        case.reset_after_flits_out(RESET_CORE, sent, offset)
+        case.idle()
     return case
 
 
