@@ -13,6 +13,11 @@
   realtime visible_start;
   realtime visible_latency [$];
 
+  // A timed probe loads its queue once, as long after its flit as the load that first saw the flit
+  // of the probe before, so it finds its flit only when that flit is visible no later.
+  bit timed_load_armed;
+  realtime timed_load_edge;
+
   function automatic bit flit_streams_empty();
     return flit_stream[0].size() == 0 && flit_stream[1].size() == 0;
   endfunction
@@ -76,6 +81,14 @@
           visible_armed = 1'b1;
           visible_queue = int'(arg[8:5]);
           visible_start = last_flit_in_time;
+          if (arg[10]) begin
+            if (visible_latency.size() == 0) begin
+              fail("a timed visibility probe has no probe before it");
+            end else begin
+              timed_load_armed = 1'b1;
+              timed_load_edge = visible_start + visible_latency[$] - 3.0 * core_period;
+            end
+          end
         end
       end else begin
         flit_in_pick = (chosen + 1) % 2;
@@ -229,6 +242,7 @@
 
   always @(posedge clk_core) begin
     int queue;
+    bit timed;
     #(SAMPLE);
     if (checks_on) begin
       if ($isunknown({load_ready, load_data_valid})) fail("load_ready or load_data_valid is unknown");
@@ -272,7 +286,14 @@
     pipe_check[0] = 1'b0;
     pipe_arrival[0] = 1'b0;
 
-    queue = checks_on ? poll_choice() : -1;
+    timed = 1'b0;
+    if (timed_load_armed && $realtime - SAMPLE > timed_load_edge - 0.001) begin
+      timed_load_armed = 1'b0;
+      if ($realtime - SAMPLE > timed_load_edge + 0.001) fail("the timed visibility probe missed the cycle of its load");
+      else timed = 1'b1;
+      if (timed && !load_ready) fail("load_ready is low in the cycle of the timed visibility probe");
+    end
+    queue = !checks_on ? -1 : (timed ? visible_queue : poll_choice());
     if (queue < 0) begin
       load_valid = 1'b0;
     end else begin
@@ -286,13 +307,16 @@
         pipe_queue[0] = queue;
         inflight[queue]++;
         last_load_time = $realtime - SAMPLE + core_period;
-        if (load_script.size() != 0) begin
-          void'(load_script.pop_front());
-        end else if (poll_mode == 1) begin
-          inflight_arrival++;
-          pipe_arrival[0] = 1'b1;
-        end else begin
-          poll_pick = (queue + 1) % 16;
+        // the timed load puts the scripted loads off by one cycle
+        if (!timed) begin
+          if (load_script.size() != 0) begin
+            void'(load_script.pop_front());
+          end else if (poll_mode == 1) begin
+            inflight_arrival++;
+            pipe_arrival[0] = 1'b1;
+          end else begin
+            poll_pick = (queue + 1) % 16;
+          end
         end
       end
     end

@@ -298,6 +298,8 @@
     last_credit_in_time = 0.0;
     visible_armed = 1'b0;
     visible_latency.delete();
+    timed_load_armed = 1'b0;
+    timed_load_edge = 0.0;
     probe_armed = 1'b0;
     probe_started = 1'b0;
     probe_after_credit = 1'b0;
@@ -536,7 +538,7 @@
             fail("a visibility probe saw no data");
           end else begin
             if (visible_latency[$] - visible_latency[$ - 1] > 0.001 || visible_latency[$ - 1] - visible_latency[$] > 0.001)
-              fail($sformatf("visibility takes %0.3f ns in one bank and %0.3f ns in the next at the same clock phase",
+              fail($sformatf("visibility takes %0.3f ns and then %0.3f ns at the same clock phase",
                              visible_latency[$ - 1], visible_latency[$]));
             visible_latency.delete(0);
           end

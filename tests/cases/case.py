@@ -144,19 +144,22 @@ class Case:
 
     # flit_in port
 
-    def flits(self, vc, flits, counted_core=None, probe=False):
+    def flits(self, vc, flits, counted_core=None, probe=False, timed=False):
         """flits is a list of (head, tail, abort, data); counted_core names the queue a
         delivered message lands in, which only steers the bench's arrival-order loads.
-        probe times the tail's way to the first data of that queue."""
+        probe times the tail's way to the first data of that queue. A timed probe loads
+        that queue once, as long after the tail as the probe before took."""
         for head, tail, abort, data in flits:
             counted = counted_core is not None
             queue = (counted_core or 0) * 2 + vc
             marked = int(probe and counted and bool(tail))
-            self.record(OP_FLIT, vc | head << 1 | tail << 2 | abort << 3 | counted << 4 | queue << 5 | marked << 9, data)
+            once = int(timed and marked)
+            self.record(OP_FLIT, vc | head << 1 | tail << 2 | abort << 3 | counted << 4 | queue << 5 | marked << 9
+                        | once << 10, data)
             self.unit.flit_in(vc, head, tail, abort, data)
 
     def incoming(self, vc, handler, length, source_node=None, source_core=None, flits=None, abort_at=None,
-                 header_length=None, reserved=0, header_vc=None, probe=False):
+                 header_length=None, reserved=0, header_vc=None, probe=False, timed=False):
         """One message on flit_in. flits overrides the count sent, abort_at ends it with an abort tail."""
         source_node = self.unique() % 1024 if source_node is None else source_node
         source_core = self.unique() % 8 if source_core is None else source_core
@@ -174,7 +177,7 @@ class Case:
             message.append((int(number == 0), int(last), 0, word))
         core = self.unit.handler_core(handler)
         good = core is not None and abort_at is None and sent == header_length and 1 <= header_length <= 5
-        self.flits(vc, message, core if good else None, probe=probe)
+        self.flits(vc, message, core if good else None, probe=probe, timed=timed)
         return head
 
     # loads

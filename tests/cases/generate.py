@@ -762,6 +762,7 @@ def receive():
     message_model_cases(case)
     case.read_counters()
     one_vc_stream(case)
+    full_write_buffer(case)
     return case
 
 
@@ -786,6 +787,70 @@ def one_vc_stream(case, flits=2400, window=2000, delay=200):
         case.idle()
     case.set(POLL, POLL_PENDING)
     case.read_counters()
+
+
+def full_write_buffer(case, target=(2, 0), parked_cores=(1, 3, 5, 7), lead=3, gap=5):
+    """Loads of other queues hold one bank while four flits for it fill the write buffer, and a lone
+    flit for another bank then arrives on the other VC. It must become visible as soon as the same
+    flit with no loads at all, at the same phase between the clocks.
+
+    The flit with no loads sets the time, and the timed probe loads the target queue exactly once,
+    that long after its flit. lead and gap place the loads and the flit, in CLK_CORE cycles after
+    the four flits for the held bank.
+    """
+    unit = case.unit
+    core, vc = target
+    queue = core * 2 + vc
+    case.note(15)
+    case.set(POLL_MASK, 0xFFFF)
+    case.set(POLL, POLL_PENDING)
+    case.idle()
+
+    case.set(POLL_MASK, 1 << queue)
+    case.set(POLL, POLL_ALWAYS)
+    case.same_visibility(clear=True)
+    case.wait(gap, align=True)
+    case.incoming(vc, core, 1, probe=True)
+    case.idle(settle=16)
+    case.set(POLL, POLL_OFF)
+
+    # the held bank is not the one of the target's next flit
+    bank = (model.receive_bank(core, model.queue_base(*target) + unit.position[target]) + 2) % 4
+    parked = [(other, 1 - vc) for other in parked_cores]
+    others = [(other, other_vc) for other in range(8) for other_vc in range(2)
+              if (other, other_vc) != target and (other, other_vc) not in parked]
+    for key in parked:
+        while model.receive_bank(key[0], model.queue_base(*key) + unit.position[key]) != bank:
+            case.incoming(key[1], key[0], 1)
+    for key in others:
+        while unit.visible(*key) < 4:
+            case.incoming(key[1], key[0], 1)
+    case.idle()
+    for key in parked:
+        while unit.visible(*key):
+            script_load(case, key)
+    for key in others:
+        while unit.next_bank(*key) != bank:
+            script_load(case, key)
+    case.idle()
+
+    case.wait(0, align=True)
+    for key in parked:
+        case.incoming(key[1], key[0], 1)
+    case.wait(lead)
+    for key in others:
+        script_load(case, key)
+    case.wait(gap - lead)
+    case.incoming(vc, core, 1, probe=True, timed=True)
+    # the probe's flit is expected, and the queue is loaded only by the timed probe until it has run
+    case.drain([target])
+    case.wait(32)
+    case.set(POLL_MASK, 1 << queue)
+    case.set(POLL, POLL_PENDING)
+    case.idle()
+    case.same_visibility()
+    case.set(POLL_MASK, 0xFFFF)
+    case.idle()
 
 
 def message_model_cases(case):
