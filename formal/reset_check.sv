@@ -9,9 +9,10 @@ module reset_check (
   logic       powered = 1'b0;
 
   reset_sync u_reset_sync (
-    .clock         (clock),
-    .reset_n_async (reset_pin_n),
-    .reset_n       (reset_n)
+    .clock           (clock),
+    .reset_n_async   (reset_pin_n),
+    .reset_n         (reset_n),
+    .reset_n_retimed ()
   );
 
   // the pin is low at power-up
