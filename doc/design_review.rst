@@ -8,9 +8,10 @@ the changed design, gave S1 to S6. The specification and the interface specifica
 fix in place.
 
 The protocol models are ``credit_messages`` (messages, drops and credits between two nodes) and ``credit_bank`` (one
-bank pipeline, cycle by cycle). The testbench has eleven runs: ``workload``, ``store``, ``credit``, ``link``,
-``receive``, ``apb``, ``reset_core``, ``reset_net``, ``reset_all``, ``reset_sweep`` and ``test_mode``. A run is given
-by name and by the step that covers the case, as listed in the specification, section Approach.
+bank pipeline, cycle by cycle). The testbench has twelve runs: ``workload``, ``store``, ``credit``, ``link``,
+``receive``, ``apb``, ``reset_core``, ``reset_net``, ``reset_all``, ``reset_sweep``, ``test_mode`` and
+``reset_split``. A run is given by name and by the step that covers the case, as listed in the specification,
+section Approach.
 
 First round
 ===========
