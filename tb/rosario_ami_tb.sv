@@ -105,8 +105,10 @@ module rosario_ami_tb;
   localparam int KNOB_READY_HIGH = 10;
   localparam int KNOB_CREDIT_IN_RATE = 11;
   localparam int KNOB_LAG_PROBE = 12;
+  localparam int KNOB_CORE_PERIOD = 13;
 
   localparam realtime SAMPLE = 0.05;
+  localparam realtime NOMINAL_CORE_PERIOD = 1.25;
   localparam realtime NET_PERIOD = 1.0;
   localparam realtime PCLK_PERIOD = 10.0;
   localparam realtime MIN_CORE_RESET = 60.0;
@@ -143,13 +145,16 @@ module rosario_ami_tb;
     if (errors <= 30) $display("ERROR %0.3f ns: %s", $realtime, text);
   endfunction
 
-  // clocks, the functional ones held low while scan_clk drives the trees
+  // clocks, the functional ones held low while scan_clk drives the trees; a case may slow CLK_CORE
+  // for a while, and each half cycle takes the period set at its start
   realtime core_period;
+  realtime run_core_period;
   bit scan_clock_on = 1'b0;
 
   initial begin
     clk_core = 1'b0;
     if (!$value$plusargs("period_ns=%f", core_period)) core_period = 1.25;
+    run_core_period = core_period;
     forever #(core_period / 2.0) clk_core = ~clk_core & ~scan_clock_on;
   end
 

@@ -12,6 +12,8 @@
   int apb_waits;
   int apb_count;
   int apb_busy_errors;
+  int cut_reads;
+  int cut_written;
   realtime apb_start;
   realtime apb_release_time;
   bit apb_start_busy;
@@ -52,6 +54,13 @@
   function automatic bit core_reset_caught(realtime start);
     return core_resets > 0 && core_busy_since >= start &&
            core_busy_since + core_period + 0.1 < start + 2 * PCLK_PERIOD;
+  endfunction
+
+  // The wait bound holds at the nominal periods. On a slower CLK_CORE every step of the core half
+  // takes longer by at most the ratio of the periods, so the bound grows by that ratio.
+  function automatic int apb_wait_limit();
+    if (core_period <= NOMINAL_CORE_PERIOD) return APB_WAIT_LIMIT;
+    return int'($ceil(real'(APB_WAIT_LIMIT) * core_period / NOMINAL_CORE_PERIOD));
   endfunction
 
   initial begin
@@ -188,6 +197,14 @@
 
     mask = data[95:64];
     value = prdata & mask;
+    if (arg[19]) begin
+      // the table entry after a write that presetn cut, written in full or not at all
+      cut_reads++;
+      if (value == data[63:32]) cut_written++;
+      else if (value != data[31:0])
+        fail($sformatf("APB read %h: %h, expected %h (not written) or %h (written)", arg[11:0], prdata, data[31:0], data[63:32]));
+      return;
+    end
     if (value < data[31:0] || value > data[63:32]) begin
       if (data[31:0] == data[63:32])
         fail($sformatf("APB read %h: %h, expected %h (mask %h)", arg[11:0], prdata, data[31:0], mask));
@@ -222,7 +239,7 @@
         end else if (pready) begin
           apb_complete();
           apb_phase = 3;
-        end else if (apb_waits > APB_WAIT_LIMIT) begin
+        end else if (apb_waits > apb_wait_limit()) begin
           fail($sformatf("APB access to %h, set up at %0.3f ns, hung for %0d cycles", paddr, apb_start, apb_waits));
           apb_outstanding--;
           apb_phase = 3;

@@ -136,6 +136,10 @@
       end
       KNOB_CREDIT_IN_RATE: credit_in_rate = value;
       KNOB_LAG_PROBE: lag_probe_cycles = value;
+      KNOB_CORE_PERIOD: begin
+        core_period = value != 0 ? real'(value) / 1000.0 : run_core_period;
+        $display("%0.3f ns: CLK_CORE period %0.3f ns", $realtime, core_period);
+      end
       default: fail($sformatf("unknown knob %0d", knob));
     endcase
   endfunction
@@ -333,6 +337,8 @@
     apb_waits = 0;
     apb_count = 0;
     apb_busy_errors = 0;
+    cut_reads = 0;
+    cut_written = 0;
     apb_start = 0.0;
     apb_start_busy = 1'b0;
     for (int s = 0; s < 16; s++) begin
@@ -419,6 +425,7 @@
     $display("summary: %0d stores, %0d flits out (%0d aborts), %0d flits in, %0d loads, %0d credits in, %0d credits out, %0d APB accesses (%0d refused while busy)",
              header_store_count, flit_count[0] + flit_count[1], abort_count[0] + abort_count[1], flit_in_count, load_count,
              credit_in_count, credit_out_count, apb_count, apb_busy_errors);
+    if (cut_reads != 0) $display("%0d table writes cut by presetn: %0d carried out, %0d not", cut_reads, cut_written, cut_reads - cut_written);
     if (latency_probes != 0) $display("worst launch latency %0.3f ns over %0d probes", latency_worst, latency_probes);
     if (reset_lag_on) $display("reset model: %0d reset copies forced, %0d of them one edge late", reset_lag_copies, reset_lag_late);
     $display("FIGURE cycles %0d", scan_clock_on ? scan_cycles : core_cycle);

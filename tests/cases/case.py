@@ -44,6 +44,7 @@ STORE_RATE = 9
 READY_HIGH = 10
 CREDIT_IN_RATE = 11
 LAG_PROBE = 12
+CORE_PERIOD = 13
 
 READY_ALWAYS = 0
 READY_HALF = 1
@@ -280,22 +281,33 @@ class Case:
         self.flush()
         self.record(OP_APB_WRITE, address | error << 12 | may_error << 13 | nonblocking << 14, value)
 
+    def apb_write_cut(self, address, value):
+        """A table write that a reset may cut: the model keeps the value before it."""
+        self.flush()
+        self.record(OP_APB_WRITE, address | 1 << 14, value)
+
     def apb_write_refused(self, address, value):
         """A table write while the core domain is in reset: the bench requires pslverr, the model keeps its state."""
         self.flush()
         self.record(OP_APB_WRITE, address | 1 << 13, value)
 
     def apb_read(self, address, nonblocking=False, may_error=False, low=None, high=None, mask=None, status=False,
-                 status_edge=False, flushed_base=False, flushed_check=False):
+                 status_edge=False, flushed_base=False, flushed_check=False, either=None):
         """status_edge judges STATUS[1] to the PCLK edge after a network reset. A TX_FLUSHED read may be the
-        base of the next flushed_check, which holds the rise since then to the messages that did not leave."""
+        base of the next flushed_check, which holds the rise since then to the messages that did not leave.
+        either is the pair (value before, value after) of a write that a reset cut, and the read must return
+        exactly one of the two."""
         self.flush()
         error, model_low, model_high, model_mask = self.unit.apb_read(address)
+        if either is not None:
+            assert model_low == model_high == either[0], "the model must hold the value before the cut write"
+            low, high = either
         low = model_low if low is None else low
         high = model_high if high is None else high
         mask = model_mask if mask is None else mask
         self.record(OP_APB_READ, address | error << 12 | may_error << 13 | nonblocking << 14 | status << 15
-                    | status_edge << 16 | flushed_base << 17 | flushed_check << 18, low | high << 32 | mask << 64)
+                    | status_edge << 16 | flushed_base << 17 | flushed_check << 18 | int(either is not None) << 19,
+                    low | high << 32 | mask << 64)
 
     def apb_any(self, address, nonblocking=True):
         """A read whose value the traffic around it leaves open; only its completion is judged."""

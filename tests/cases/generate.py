@@ -6,7 +6,7 @@ import random
 import sys
 
 from case import (
-    CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
+    CORE_PERIOD, CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
     FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, LAG_PROBE, POLL,
     POLL_ALWAYS, POLL_ARRIVAL, POLL_MASK, POLL_OFF, POLL_PENDING, READY_ALWAYS, READY_HALF, READY_HIGH, READY_LOW,
     READY_MOSTLY, READY_NEVER, RESET_APB, RESET_CORE, RESET_NET, STORE_RATE, TRIGGER_APB_START, TRIGGER_FLIT_IN,
@@ -1117,7 +1117,52 @@ def apb():
             for _ in range(6):
                 case.apb_read(model.STATUS, nonblocking=True, status_edge=True)
             case.idle()
+
+    # presetn at each point of a table access, with CLK_CORE at four times its period
+    case.note(10)
+    slow_table_cuts(case)
     return case
+
+
+def slow_table_cuts(case, period_ps=5000, offsets=(*range(10_500, 25_000, 1_000), *range(25_000, 100_000, 7_500)),
+                    entry=0x05, node=0x155):
+    """When CLK_CORE is slow, the core half of the handshake can take up a table access several PCLK edges
+    after presetn. Every access that presetn cuts must be carried out in full or not at all, the tables keep
+    every other entry, and every later access must end. Offsets count from the setup phase. They step finely
+    from the rise of the request, 10 ns after it, through the CLK_CORE cycles in which the core half can take
+    it up, and coarsely to past the end of an access, which takes 6 to 8 wait cycles at this period."""
+    values = {model.HANDLER_DATA: (model.HANDLER_INDEX, entry, 1 << 31 | 3 << 28 | 0x0ABCDE0, 1 << 31 | 6 << 28 | 0x0543210),
+              model.CREDIT_DATA: (model.CREDIT_NODE, node, 0x0A0B, 0x1C2D)}
+    case.map_handler(entry, 3, 0x0ABCDE0)
+    case.credit_table(node, 0x0B, 0x0A)
+    case.idle()
+    # two CLK_CORE cycles after the common phase, the slow edges fall just after the PCLK edges
+    case.wait(2, align=True)
+    case.set(CORE_PERIOD, period_ps)
+    for offset in offsets:
+        for address, (select, index, before, after) in values.items():
+            for write in (True, False):
+                case.apb_write(select, index, nonblocking=True)
+                if write:
+                    case.apb_write_cut(address, after)
+                else:
+                    case.apb_read(address, nonblocking=True)
+                case.reset(RESET_APB, TRIGGER_APB_START, offset)
+                case.apb_write(select, index, nonblocking=True)
+                if write:
+                    case.apb_read(address, nonblocking=True, either=(before, after))
+                    case.apb_write(address, before, nonblocking=True)
+                else:
+                    case.apb_read(address, nonblocking=True)
+    case.idle()
+    case.set(CORE_PERIOD, 0)
+
+    # at the nominal period again, no other entry was written and every access ends within its bound
+    for handler in (0, 1, entry):
+        case.apb_write(model.HANDLER_INDEX, handler)
+        case.apb_read(model.HANDLER_DATA)
+    for other in (0, 1, node):
+        case.read_credits(other)
 
 
 def reset_core():
