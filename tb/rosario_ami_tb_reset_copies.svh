@@ -1,6 +1,8 @@
 // Every module input that takes a reset_sync output, or an AND of them, which asserts at once.
 // RESET_COPY(name, port, source at the top, clock of the port, pins: 1 rst_core_n, 2 rst_net_n, 4 presetn)
 // A port whose copy asserts at a clock edge does not belong here, and a new asynchronous copy must be added.
+// Every reset_sync whose retimed output has loads, with one port that takes that output.
+// RETIMED_COPY(name, reset_sync instance, port, clock, pins of the instance's input)
 
 // CLK_CORE, transmit path
 `RESET_COPY(store_intake, dut.u_transmit.u_store_intake.reset_n, dut.core_reset_n, clk_core, 1)
@@ -40,3 +42,11 @@
 `RESET_COPY(apb_handler_index, dut.u_registers.u_handler_index.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_request_hold, dut.u_registers.u_request_hold.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_read_data, dut.u_registers.u_read_data.reset_n, dut.apb_reset_n, pclk, 4)
+
+// retimed flops; rst_core_n reaches two in each of CLK_CORE and CLK_NET, rst_net_n two in CLK_CORE
+`RETIMED_COPY(core_reset, dut.u_core_reset_sync, dut.u_receive.core_reset_retimed_n, clk_core, 1)
+`RETIMED_COPY(net_reset_core, dut.u_net_reset_core_sync, dut.u_transmit.net_reset_core_retimed_n, clk_core, 2)
+`RETIMED_COPY(crossing_reset_core, dut.u_crossing_reset_core_sync, dut.u_network.crossing_reset_core_retimed_n, clk_core, 3)
+`RETIMED_COPY(apb_reset_core, dut.u_apb_reset_core_sync, dut.u_registers.apb_reset_core_retimed_n, clk_core, 4)
+`RETIMED_COPY(core_reset_net, dut.u_core_reset_net_sync, dut.u_network.u_net_transmit.core_reset_net_retimed_n, clk_net, 1)
+`RETIMED_COPY(crossing_reset_net, dut.u_crossing_reset_net_sync, dut.u_network.u_net_transmit.crossing_reset_retimed_n, clk_net, 3)

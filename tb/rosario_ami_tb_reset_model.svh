@@ -1,9 +1,13 @@
   // reset synchronizer model (+reset_lag, +reset_lag_verbose prints each draw)
   // The output of reset_sync falls at once, so flops that it reaches late in a cycle may take the reset
   // at the next edge or one edge later. At each assertion every listed copy of that reset draws one of
-  // the two, and a late copy is forced to 1 until just after the first edge of its clock. The forces
-  // reach inside the design, so the model is built only with RESET_SPLIT, which tb/run.sh defines and
-  // the sign-off build does not.
+  // the two, and a late copy is forced to 1 until just after the first edge of its clock. Where one pin
+  // reaches two reset_sync instances in one clock, their retimed flops each take the falling output at
+  // the first edge or the next, so one can assert one edge after the other. The retimed flops of the
+  // pins that fell draw together for each clock, every combination equally likely except all of them
+  // late, which would only move the whole reset by an edge. A late retimed flop is forced to 1 until
+  // just after the second edge of its clock. The forces reach inside the design, so the model is built
+  // only with RESET_SPLIT, which tb/run.sh defines and the sign-off build does not.
 
   localparam realtime LAG_SETTLE = 0.001;
   localparam realtime LAG_RELEASE = 0.01;
@@ -13,6 +17,8 @@
   bit reset_lag_verbose;
   int reset_lag_copies;
   int reset_lag_late;
+  int retimed_copies;
+  int retimed_late;
   int lag_probe_cycles;
 
   initial begin
@@ -55,15 +61,58 @@
         if (PORT !== 1'b1) fail(`"reset copy NAME does not follow its source after the force`"); \
       end \
     end
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
   `undef RESET_COPY
+
+  // A late retimed flop is released from its force after the second edge, when its own value is 0 too.
+  // At the first edge every drawn flop and the port that it reaches must show its draw.
+  `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
+    bit retimed_``NAME``_high; \
+    bit retimed_``NAME``_armed; \
+    bit retimed_``NAME``_late; \
+    int retimed_``NAME``_place; \
+    int retimed_``NAME``_edges; \
+    always @(posedge CLOCK) begin \
+      if (retimed_``NAME``_armed) begin \
+        #(LAG_SETTLE); \
+        retimed_``NAME``_edges++; \
+        if (retimed_``NAME``_edges == 1) begin \
+          if (!retimed_``NAME``_late && (SYNC.reset_n_retimed !== 1'b0 || LOAD !== 1'b0)) \
+            fail(`"retimed copy NAME did not assert at the first edge of its clock`"); \
+          if (retimed_``NAME``_late && (SYNC.reset_n_retimed !== 1'b1 || LOAD !== 1'b1)) \
+            fail(`"the force on retimed copy NAME does not reach LOAD`"); \
+        end else begin \
+          if (retimed_``NAME``_late) begin \
+            #(LAG_RELEASE - LAG_SETTLE); \
+            if (SYNC.reset_n !== 1'b0) fail(`"the reset ended before retimed copy NAME took it`"); \
+            force SYNC.reset_n_retimed = 1'b0; \
+            release SYNC.reset_n_retimed; \
+            #(LAG_SETTLE); \
+            if (SYNC.reset_n_retimed !== 1'b0 || LOAD !== 1'b0) fail(`"retimed copy NAME is not asserted after the force`"); \
+          end \
+          retimed_``NAME``_armed = 1'b0; \
+        end \
+      end \
+    end
+  `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
+  `undef RESET_COPY
+
+  int retimed_group_size [string];
+  int retimed_group_late [string];
 
   // just before the pins of mask fall: which copies are out of reset
   function automatic void reset_lag_capture(logic [2:0] mask);
     if (!reset_lag_on) return;
   `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS) \
     lag_``NAME``_high = (mask & 3'(PINS)) != 3'd0 && !lag_``NAME``_forced && PORT === 1'b1;
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
+    retimed_``NAME``_high = (mask & 3'(PINS)) != 3'd0 && !retimed_``NAME``_armed && SYNC.reset_n_retimed === 1'b1;
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
   `undef RESET_COPY
   endfunction
 
@@ -86,7 +135,45 @@
         if (reset_lag_verbose) $display(`"%0.3f ns: reset copy NAME %s`", $realtime, lag_``NAME``_late ? "one edge late" : "at once"); \
       end \
     end
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
+  `undef RESET_COPY
+
+    // retimed flops in groups by clock, each flop's draw one bit of its group's
+    retimed_group_size.delete();
+  `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
+    if (retimed_``NAME``_high) begin \
+      if (SYNC.reset_n_retimed !== 1'b1) begin \
+        fail(`"retimed copy NAME asserted before an edge of its clock`"); \
+        retimed_``NAME``_high = 1'b0; \
+      end else begin \
+        if (!retimed_group_size.exists(`"CLOCK`")) retimed_group_size[`"CLOCK`"] = 0; \
+        retimed_``NAME``_place = retimed_group_size[`"CLOCK`"]; \
+        retimed_group_size[`"CLOCK`"]++; \
+      end \
+    end
+  `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
+  `undef RESET_COPY
+    foreach (retimed_group_size[clock]) retimed_group_late[clock] = int'($urandom % ((1 << retimed_group_size[clock]) - 1));
+  `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
+    if (retimed_``NAME``_high) begin \
+      retimed_``NAME``_late = 1'((retimed_group_late[`"CLOCK`"] >> retimed_``NAME``_place) & 1); \
+      if (retimed_``NAME``_late) force SYNC.reset_n_retimed = 1'b1; \
+      retimed_``NAME``_edges = 0; \
+      retimed_``NAME``_armed = 1'b1; \
+      if (retimed_group_size[`"CLOCK`"] > 1) begin \
+        retimed_copies++; \
+        if (retimed_``NAME``_late) retimed_late++; \
+      end \
+      if (reset_lag_verbose && retimed_``NAME``_late) $display(`"%0.3f ns: retimed copy NAME one edge late`", $realtime); \
+      if (reset_lag_verbose && !retimed_``NAME``_late) $display(`"%0.3f ns: retimed copy NAME at the first edge`", $realtime); \
+    end
+  `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
   `undef RESET_COPY
     #(LAG_SETTLE);
   `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS) \
@@ -94,7 +181,9 @@
       if ((SOURCE) !== 1'b0) fail(`"the force on reset copy NAME reached its source`"); \
       if (PORT !== lag_``NAME``_late) fail(`"the force on reset copy NAME does not hold`"); \
     end
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef RETIMED_COPY
   `undef RESET_COPY
   endtask
 

@@ -427,7 +427,8 @@
              credit_in_count, credit_out_count, apb_count, apb_busy_errors);
     if (cut_reads != 0) $display("%0d table writes cut by presetn: %0d carried out, %0d not", cut_reads, cut_written, cut_reads - cut_written);
     if (latency_probes != 0) $display("worst launch latency %0.3f ns over %0d probes", latency_worst, latency_probes);
-    if (reset_lag_on) $display("reset model: %0d reset copies forced, %0d of them one edge late", reset_lag_copies, reset_lag_late);
+    if (reset_lag_on) $display("reset model: %0d reset copies forced, %0d of them one edge late; %0d retimed copies drawn beside another of their pin and clock, %0d of them one edge late",
+                               reset_lag_copies, reset_lag_late, retimed_copies, retimed_late);
     $display("FIGURE cycles %0d", scan_clock_on ? scan_cycles : core_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);

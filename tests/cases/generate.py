@@ -1491,6 +1491,7 @@ def reset_split(net_resets=20, core_resets=2, apb_resets=8):
     """Each reset alone in mid-traffic at random points of the cycle, for the reset synchronizer model.
 
     Phase 1 probes the model, and phases 2 to 4 take rst_net_n, rst_core_n and presetn, each from a core reset.
+    Phase 5 takes rst_core_n with one flit waiting in a pending register and a message open on the other VC.
     """
     case = Case("reset_split", 11)
     pick = random.Random(11)
@@ -1565,6 +1566,21 @@ def reset_split(net_resets=20, core_resets=2, apb_resets=8):
             case.set(READY_HIGH, 0)
         case.idle()
         case.read_counters()
+
+    # rst_core_n while a refused VC0 head waits in its pending register and a VC1 message is open, the pin
+    # stepped over two CLK_NET cycles so that either VC can be shown in the cycle before it
+    case.phase(5)
+    case.reset(RESET_CORE)
+    case.idle()
+    case.note(step)
+    for number, offset in enumerate(range(0, 2000, 50)):
+        case.set(FLIT_OUT_READY0, READY_NEVER)
+        case.mark()
+        case.message(number % 8, slot_of(number % 8, 0, number), 0x300 + number, 1)
+        case.message((number + 3) % 8, slot_of((number + 3) % 8, 1, number), 0x340 + number, 5)
+        case.reset_after_flits_out(RESET_CORE, 1 + number % 4, offset)
+        case.set(FLIT_OUT_READY0, READY_ALWAYS)
+        case.idle()
     return case
 
 
