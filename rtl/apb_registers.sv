@@ -1,6 +1,7 @@
 module apb_registers (
   input  logic        pclk,
   input  logic        apb_reset_n,
+  input  logic        apb_reset_retimed_n,
   input  logic        psel,
   input  logic        penable,
   input  logic        pwrite,
@@ -56,9 +57,12 @@ module apb_registers (
 
   logic        request;
   logic        waiting;
+  logic        hold_open;
   logic        request_write;
   logic [9:0]  request_word_address;
   logic [31:0] request_write_data;
+  logic [9:0]  request_credit_node;
+  logic [7:0]  request_handler_index;
 
   logic        acknowledge;
   logic [31:0] response_data;
@@ -194,14 +198,19 @@ module apb_registers (
     .q     (net_reset_synchronized_n)
   );
 
-  // indirect request, held until the access ends
-  gated_register #(.WIDTH(43)) u_request_hold (
+  // indirect request with its node and index, held until the next access
+  // It has no reset and stops loading once the retimed presetn asserts, because the core half
+  // may still take it at its first edge in reset, which comes after several PCLK edges when
+  // CLK_CORE is slow, and must then see the fields of the access and not their reset values.
+  assign hold_open = apb_reset_n | apb_reset_retimed_n;
+
+  gated_register #(.WIDTH(61)) u_request_hold (
     .clock       (pclk),
-    .reset_n     (apb_reset_n),
-    .enable      (indirect_start),
+    .reset_n     (1'b1),
+    .enable      (indirect_start & hold_open),
     .test_enable (scan_en),
-    .d           ({pwrite, word_address, pwdata}),
-    .q           ({request_write, request_word_address, request_write_data})
+    .d           ({pwrite, word_address, pwdata, credit_node_register, handler_index_register}),
+    .q           ({request_write, request_word_address, request_write_data, request_credit_node, request_handler_index})
   );
 
   // access sequencing
@@ -275,8 +284,8 @@ module apb_registers (
     .request_write            (request_write),
     .request_word_address     (request_word_address),
     .request_write_data       (request_write_data),
-    .request_credit_node      (credit_node_register),
-    .request_handler_index    (handler_index_register),
+    .request_credit_node      (request_credit_node),
+    .request_handler_index    (request_handler_index),
     .acknowledge              (acknowledge),
     .response_data            (response_data),
     .busy_registered          (busy_registered),

@@ -84,6 +84,7 @@ module rosario_ami #(
   logic         net_reset_n;
   logic         core_reset_net_retimed_n;
   logic         apb_reset_n;
+  logic         apb_reset_retimed_n;
   logic         apb_reset_core_retimed_n;
   logic         crossing_reset_async_n;
 
@@ -207,7 +208,7 @@ module rosario_ami #(
     .clock           (clock_apb),
     .reset_n_async   (presetn),
     .reset_n         (apb_reset_n),
-    .reset_n_retimed ()
+    .reset_n_retimed (apb_reset_retimed_n)
   );
 
   assign core_busy = walk_active_transmit | walk_active_receive;
@@ -350,6 +351,7 @@ module rosario_ami #(
   apb_registers u_registers (
     .pclk                     (clock_apb),
     .apb_reset_n              (apb_reset_n),
+    .apb_reset_retimed_n      (apb_reset_retimed_n),
     .psel                     (psel),
     .penable                  (penable),
     .pwrite                   (pwrite),

@@ -100,8 +100,8 @@ reason = "acknowledge toggle of the core half of the APB handshake"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_registers.u_request_hold.*", "u_registers.u_credit_node.*", "u_registers.u_handler_index.*"]
-reason = "request fields stay in their PCLK registers from the request toggle until the acknowledge returns"
+from = ["u_registers.u_request_hold.*"]
+reason = "the request hold, with the values of CREDIT_NODE and HANDLER_INDEX, loads with the request toggle and holds until the acknowledge returns, through presetn too"
 
 [[crossing]]
 scheme = "qualified"

@@ -38,5 +38,4 @@
 `RESET_COPY(apb_credit_init, dut.u_registers.u_credit_init.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_credit_node, dut.u_registers.u_credit_node.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_handler_index, dut.u_registers.u_handler_index.reset_n, dut.apb_reset_n, pclk, 4)
-`RESET_COPY(apb_request_hold, dut.u_registers.u_request_hold.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_read_data, dut.u_registers.u_read_data.reset_n, dut.apb_reset_n, pclk, 4)
