@@ -82,11 +82,12 @@ module rosario_ami #(
   logic         crossing_reset_net_n;
   logic         crossing_reset_net_retimed_n;
   logic         net_reset_n;
+  logic         net_reset_retimed_n;
+  logic         core_reset_net_n;
   logic         core_reset_net_retimed_n;
   logic         apb_reset_n;
   logic         apb_reset_retimed_n;
   logic         apb_reset_core_retimed_n;
-  logic         crossing_reset_async_n;
 
   logic         walk_active_transmit;
   logic         walk_active_receive;
@@ -153,8 +154,6 @@ module rosario_ami #(
   );
 
   // reset synchronizers
-  assign crossing_reset_async_n = rst_core_n & rst_net_n;
-
   reset_sync u_core_reset_sync (
     .clock           (clock_core),
     .reset_n_async   (rst_core_n),
@@ -169,13 +168,6 @@ module rosario_ami #(
     .reset_n_retimed (net_reset_core_retimed_n)
   );
 
-  reset_sync u_crossing_reset_core_sync (
-    .clock           (clock_core),
-    .reset_n_async   (crossing_reset_async_n),
-    .reset_n         (crossing_reset_core_n),
-    .reset_n_retimed (crossing_reset_core_retimed_n)
-  );
-
   reset_sync u_apb_reset_core_sync (
     .clock           (clock_core),
     .reset_n_async   (presetn),
@@ -187,21 +179,14 @@ module rosario_ami #(
     .clock           (clock_net),
     .reset_n_async   (rst_net_n),
     .reset_n         (net_reset_n),
-    .reset_n_retimed ()
+    .reset_n_retimed (net_reset_retimed_n)
   );
 
   reset_sync u_core_reset_net_sync (
     .clock           (clock_net),
     .reset_n_async   (rst_core_n),
-    .reset_n         (),
+    .reset_n         (core_reset_net_n),
     .reset_n_retimed (core_reset_net_retimed_n)
-  );
-
-  reset_sync u_crossing_reset_net_sync (
-    .clock           (clock_net),
-    .reset_n_async   (crossing_reset_async_n),
-    .reset_n         (crossing_reset_net_n),
-    .reset_n_retimed (crossing_reset_net_retimed_n)
   );
 
   reset_sync u_apb_reset_sync (
@@ -210,6 +195,13 @@ module rosario_ami #(
     .reset_n         (apb_reset_n),
     .reset_n_retimed (apb_reset_retimed_n)
   );
+
+  // crossing resets, the AND of the copies of each pin, so that all copies of one pin in one
+  // clock come from one flop and its retimed copies assert at the same edge
+  assign crossing_reset_core_n = core_reset_n & net_reset_core_n;
+  assign crossing_reset_core_retimed_n = core_reset_retimed_n & net_reset_core_retimed_n;
+  assign crossing_reset_net_n = net_reset_n & core_reset_net_n;
+  assign crossing_reset_net_retimed_n = net_reset_retimed_n & core_reset_net_retimed_n;
 
   assign core_busy = walk_active_transmit | walk_active_receive;
 
