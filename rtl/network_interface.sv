@@ -6,7 +6,6 @@ module network_interface (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic         net_reset_core_n,
   /* verilator lint_on UNUSEDSIGNAL */
-  input  logic         crossing_reset_core_n,
   input  logic         crossing_reset_core_retimed_n,
   input  logic         crossing_reset_net_n,
   input  logic         crossing_reset_net_retimed_n,
@@ -114,12 +113,13 @@ module network_interface (
     .q     (busy_net)
   );
 
-  // The FIFO ends take the retimed crossing resets, except the core ends of the receive
-  // FIFOs. The staging queue, the coalescer and net_transmit keep state through one of the
-  // resets and read the handshakes of their ends. net_receive keeps the copy that asserts at
-  // once for its ready registers, and its ends stay ready while it may still hold a flit or a
-  // credit. The core ends of the receive FIFOs keep that copy too, so that they show no flit
-  // by the edge at which dispatch, on retimed resets, starts its flush.
+  // The FIFO ends take the retimed crossing resets. The staging queue, the coalescer and
+  // net_transmit keep state through one of the resets and read the handshakes of their ends.
+  // net_receive keeps the copy that asserts at once for its ready registers, and its ends stay
+  // ready while it may still hold a flit or a credit. The core ends of the receive FIFOs stop
+  // showing flits at the edge at which dispatch, on the same retimed flops, starts its flush,
+  // so that their valid, which reaches the handler table's enable and address, never falls
+  // inside a cycle.
 
   // flit FIFOs
   for (genvar vc = 0; vc < 2; vc++) begin : g_vc
@@ -147,7 +147,7 @@ module network_interface (
       .write_data    ({receive_head, receive_tail, receive_abort, receive_data}),
       .write_count   (receive_count[vc]),
       .read_clock    (clk_core),
-      .read_reset_n  (crossing_reset_core_n),
+      .read_reset_n  (crossing_reset_core_retimed_n),
       .read_valid    (rx_flit_valid[vc]),
       .read_ready    (rx_flit_ready[vc]),
       .read_data     ({rx_flit_head[vc], rx_flit_tail[vc], rx_flit_abort[vc], rx_flit_data[vc]})

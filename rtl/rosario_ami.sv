@@ -77,7 +77,6 @@ module rosario_ami #(
   logic         core_reset_retimed_n;
   logic         net_reset_core_n;
   logic         net_reset_core_retimed_n;
-  logic         crossing_reset_core_n;
   logic         crossing_reset_core_retimed_n;
   logic         crossing_reset_net_n;
   logic         crossing_reset_net_retimed_n;
@@ -198,7 +197,6 @@ module rosario_ami #(
 
   // crossing resets, the AND of the copies of each pin, so that all copies of one pin in one
   // clock come from one flop and its retimed copies assert at the same edge
-  assign crossing_reset_core_n = core_reset_n & net_reset_core_n;
   assign crossing_reset_core_retimed_n = core_reset_retimed_n & net_reset_core_retimed_n;
   assign crossing_reset_net_n = net_reset_n & core_reset_net_n;
   assign crossing_reset_net_retimed_n = net_reset_retimed_n & core_reset_net_retimed_n;
@@ -252,7 +250,6 @@ module rosario_ami #(
     .clk_net                       (clock_net),
     .core_reset_n                  (core_reset_n),
     .net_reset_core_n              (net_reset_core_n),
-    .crossing_reset_core_n         (crossing_reset_core_n),
     .crossing_reset_core_retimed_n (crossing_reset_core_retimed_n),
     .crossing_reset_net_n          (crossing_reset_net_n),
     .crossing_reset_net_retimed_n  (crossing_reset_net_retimed_n),

@@ -15,8 +15,6 @@
 
 // CLK_CORE, core ends of the crossings
 `RESET_COPY(network_core, dut.u_network.core_reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(receive_fifo_vc0_read, dut.u_network.g_vc[0].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
-`RESET_COPY(receive_fifo_vc1_read, dut.u_network.g_vc[1].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
 
 // CLK_CORE, receive path; its own logic takes the ports of receive_path, its units their own
 `RESET_COPY(receive_path_core, dut.u_receive.core_reset_n, dut.core_reset_n, clk_core, 1)
