@@ -642,6 +642,13 @@ takes place. The effect of every reset on traffic is given in the specification,
 
 A transfer in the first cycle in which a ready bit is 1 after a reset is served normally.
 
+The load response register and the flit port register take the copy of their reset that asserts at once, and a pin
+that falls within the setup time of an edge can reach some of their flops at that edge and the others at the next.
+A load response due at the first CLK_CORE edge after ``rst_core_n`` asserts can then appear with
+``load_data_valid`` at 1 and the other response outputs partly cleared, so a core must not use a response given in
+that cycle. In the same way ``flit_out_valid`` can be 1 for the first CLK_NET cycle after ``rst_net_n`` asserts with
+part of the flit cleared, which the router does not take because it is reset with the link.
+
 After ``rst_core_n`` asserts, ``flit_out`` is loaded as in normal operation at the first CLK_NET edge. After that it
 may show for one cycle a flit that was already in a pending register, and from then on it shows only abort tails,
 one for each VC with an open message and alternating between the VCs, until each has been taken. An abort tail goes
