@@ -85,9 +85,10 @@ section Effect of each reset, gives the full lists.
        walk)
      - registers, the PCLK half of an APB access, the open-message bits of the link
    * - ``rst_net_n``
-     - the flit and credit FIFOs, the rest of a message half sent, granted messages not yet in their transmit FIFO,
-       a partly received message, the credits waiting to be returned, the open-message bits
-     - slots, launch queues, credit counters, complete received messages, registers
+     - the flit FIFOs, credits not yet through the credit FIFOs, the rest of a message half sent, granted messages
+       not yet in their transmit FIFO, received messages not yet delivered by dispatch, the credits waiting to be
+       returned, the open-message bits
+     - slots, launch queues, credit counters, delivered messages, registers
    * - ``presetn``
      - register values and an APB access in flight
      - traffic in the other domains, the status counters
@@ -116,13 +117,13 @@ Hardware does not repair the counters, and software recovers in this order:
 Recovery after a network reset
 ==============================
 
-A network reset loses the flits in the four flit FIFOs, the credits in the two credit FIFOs and every granted message
-that had not reached its transmit FIFO (counted in ``TX_FLUSHED``). At the receive side, a message still partial at
-dispatch is dropped without a count or a credit, and the credits waiting in the credit return queue, or of tails read
-during the reset, are discarded without a count. This is the one case in which a message whose header was seen
-returns no credit. The counters are then too low, at this node for the destinations whose messages or credits were
-lost and at every source for this node. No launch is granted while the network domain is in reset, and the launch
-queues keep their messages.
+A network reset loses flits, credits and granted messages as the specification gives in its section Effect of each
+reset. Granted messages that had not reached their transmit FIFO are counted in ``TX_FLUSHED``. It is the one case
+in which a message whose header was seen returns no credit. A message discarded at dispatch is neither counted nor
+credited, a drop judged in the first cycles of the reset is counted in ``RX_DROP_UNMAPPED`` or ``RX_DROP_ABORT`` but
+returns no credit, and a message read to its tail during the reset returns none either. The counters are then too
+low, at this node for the destinations whose messages or credits were lost and at every source for this node. No
+launch is granted while the network domain is in reset, and the launch queues keep their messages.
 
 A message whose head had left the node before the reset stays open at its receiver, which keeps the message's
 credit until the next head on that VC arrives there. That credit then returns late, so a counter that software has

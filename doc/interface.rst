@@ -374,9 +374,8 @@ Credit ports
 Each transfer carries one credit. Once ``credit_out_valid`` is 1, it and the node and VC hold until the transfer.
 One credit leaves for every message read to its tail and for every dropped message whose header was seen, and the
 order between them is free. The credit goes to the node in header bits 31:22 and the VC in header bit 21. A network
-reset is the exception. A message still partial at dispatch when ``rst_net_n`` asserts is dropped without a count or
-a credit, and credits waiting in the credit return queue, or of tails read during the reset, are discarded without a
-count.
+reset is the exception. The credits that then never leave on ``credit_out``, and the credits received on
+``credit_in`` that it loses, are given in the specification, section Effect of each reset.
 
 ``credit_in_ready`` is 0 while either domain is in reset or the init walk runs, and when the credit-in FIFO is
 full. The coalescer takes a credit from that FIFO only while at least three of its entries are free, so
