@@ -374,9 +374,8 @@ Credit ports
 Each transfer carries one credit. Once ``credit_out_valid`` is 1, it and the node and VC hold until the transfer.
 One credit leaves for every message read to its tail and for every dropped message whose header was seen, and the
 order between them is free. The credit goes to the node in header bits 31:22 and the VC in header bit 21. A network
-reset is the exception. A message still partial at dispatch when ``rst_net_n`` asserts is dropped without a count or
-a credit, and credits waiting in the credit return queue, or of tails read during the reset, are discarded without a
-count.
+reset is the exception. The credits that then never leave on ``credit_out``, and the credits received on
+``credit_in`` that it loses, are given in the specification, section Effect of each reset.
 
 ``credit_in_ready`` is 0 while either domain is in reset or the init walk runs, and when the credit-in FIFO is
 full. The coalescer takes a credit from that FIFO only while at least three of its entries are free, so
@@ -641,6 +640,13 @@ takes place. The effect of every reset on traffic is given in the specification,
        its access phase once it has.
 
 A transfer in the first cycle in which a ready bit is 1 after a reset is served normally.
+
+The load response register and the flit port register take the copy of their reset that asserts at once, and a pin
+that falls within the setup time of an edge can reach some of their flops at that edge and the others at the next.
+A load response due at the first CLK_CORE edge after ``rst_core_n`` asserts can then appear with
+``load_data_valid`` at 1 and the other response outputs partly cleared, so a core must not use a response given in
+that cycle. In the same way ``flit_out_valid`` can be 1 for the first CLK_NET cycle after ``rst_net_n`` asserts with
+part of the flit cleared, which the router does not take because it is reset with the link.
 
 After ``rst_core_n`` asserts, ``flit_out`` is loaded as in normal operation at the first CLK_NET edge. After that it
 may show for one cycle a flit that was already in a pending register, and from then on it shows only abort tails,

@@ -77,15 +77,16 @@ module rosario_ami #(
   logic         core_reset_retimed_n;
   logic         net_reset_core_n;
   logic         net_reset_core_retimed_n;
-  logic         crossing_reset_core_n;
   logic         crossing_reset_core_retimed_n;
   logic         crossing_reset_net_n;
   logic         crossing_reset_net_retimed_n;
   logic         net_reset_n;
+  logic         net_reset_retimed_n;
+  logic         core_reset_net_n;
   logic         core_reset_net_retimed_n;
   logic         apb_reset_n;
+  logic         apb_reset_retimed_n;
   logic         apb_reset_core_retimed_n;
-  logic         crossing_reset_async_n;
 
   logic         walk_active_transmit;
   logic         walk_active_receive;
@@ -152,8 +153,6 @@ module rosario_ami #(
   );
 
   // reset synchronizers
-  assign crossing_reset_async_n = rst_core_n & rst_net_n;
-
   reset_sync u_core_reset_sync (
     .clock           (clock_core),
     .reset_n_async   (rst_core_n),
@@ -168,13 +167,6 @@ module rosario_ami #(
     .reset_n_retimed (net_reset_core_retimed_n)
   );
 
-  reset_sync u_crossing_reset_core_sync (
-    .clock           (clock_core),
-    .reset_n_async   (crossing_reset_async_n),
-    .reset_n         (crossing_reset_core_n),
-    .reset_n_retimed (crossing_reset_core_retimed_n)
-  );
-
   reset_sync u_apb_reset_core_sync (
     .clock           (clock_core),
     .reset_n_async   (presetn),
@@ -186,29 +178,28 @@ module rosario_ami #(
     .clock           (clock_net),
     .reset_n_async   (rst_net_n),
     .reset_n         (net_reset_n),
-    .reset_n_retimed ()
+    .reset_n_retimed (net_reset_retimed_n)
   );
 
   reset_sync u_core_reset_net_sync (
     .clock           (clock_net),
     .reset_n_async   (rst_core_n),
-    .reset_n         (),
+    .reset_n         (core_reset_net_n),
     .reset_n_retimed (core_reset_net_retimed_n)
-  );
-
-  reset_sync u_crossing_reset_net_sync (
-    .clock           (clock_net),
-    .reset_n_async   (crossing_reset_async_n),
-    .reset_n         (crossing_reset_net_n),
-    .reset_n_retimed (crossing_reset_net_retimed_n)
   );
 
   reset_sync u_apb_reset_sync (
     .clock           (clock_apb),
     .reset_n_async   (presetn),
     .reset_n         (apb_reset_n),
-    .reset_n_retimed ()
+    .reset_n_retimed (apb_reset_retimed_n)
   );
+
+  // crossing resets, the AND of the copies of each pin, so that all copies of one pin in one
+  // clock come from one flop and its retimed copies assert at the same edge
+  assign crossing_reset_core_retimed_n = core_reset_retimed_n & net_reset_core_retimed_n;
+  assign crossing_reset_net_n = net_reset_n & core_reset_net_n;
+  assign crossing_reset_net_retimed_n = net_reset_retimed_n & core_reset_net_retimed_n;
 
   assign core_busy = walk_active_transmit | walk_active_receive;
 
@@ -259,7 +250,6 @@ module rosario_ami #(
     .clk_net                       (clock_net),
     .core_reset_n                  (core_reset_n),
     .net_reset_core_n              (net_reset_core_n),
-    .crossing_reset_core_n         (crossing_reset_core_n),
     .crossing_reset_core_retimed_n (crossing_reset_core_retimed_n),
     .crossing_reset_net_n          (crossing_reset_net_n),
     .crossing_reset_net_retimed_n  (crossing_reset_net_retimed_n),
@@ -350,6 +340,7 @@ module rosario_ami #(
   apb_registers u_registers (
     .pclk                     (clock_apb),
     .apb_reset_n              (apb_reset_n),
+    .apb_reset_retimed_n      (apb_reset_retimed_n),
     .psel                     (psel),
     .penable                  (penable),
     .pwrite                   (pwrite),

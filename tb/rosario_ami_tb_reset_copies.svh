@@ -17,8 +17,6 @@
 
 // CLK_CORE, core ends of the crossings
 `RESET_COPY(network_core, dut.u_network.core_reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(receive_fifo_vc0_read, dut.u_network.g_vc[0].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
-`RESET_COPY(receive_fifo_vc1_read, dut.u_network.g_vc[1].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
 
 // CLK_CORE, receive path; its own logic takes the ports of receive_path, its units their own
 `RESET_COPY(receive_path_core, dut.u_receive.core_reset_n, dut.core_reset_n, clk_core, 1)
@@ -40,7 +38,6 @@
 `RESET_COPY(apb_credit_init, dut.u_registers.u_credit_init.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_credit_node, dut.u_registers.u_credit_node.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_handler_index, dut.u_registers.u_handler_index.reset_n, dut.apb_reset_n, pclk, 4)
-`RESET_COPY(apb_request_hold, dut.u_registers.u_request_hold.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_read_data, dut.u_registers.u_read_data.reset_n, dut.apb_reset_n, pclk, 4)
 
 // retimed flops; rst_core_n reaches two in each of CLK_CORE and CLK_NET, rst_net_n two in CLK_CORE
