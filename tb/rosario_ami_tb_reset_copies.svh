@@ -40,10 +40,10 @@
 `RESET_COPY(apb_handler_index, dut.u_registers.u_handler_index.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_read_data, dut.u_registers.u_read_data.reset_n, dut.apb_reset_n, pclk, 4)
 
-// retimed flops; rst_core_n reaches two in each of CLK_CORE and CLK_NET, rst_net_n two in CLK_CORE
+// retimed flops, one for each pin in each clock that uses it
 `RETIMED_COPY(core_reset, dut.u_core_reset_sync, dut.u_receive.core_reset_retimed_n, clk_core, 1)
 `RETIMED_COPY(net_reset_core, dut.u_net_reset_core_sync, dut.u_transmit.net_reset_core_retimed_n, clk_core, 2)
-`RETIMED_COPY(crossing_reset_core, dut.u_crossing_reset_core_sync, dut.u_network.crossing_reset_core_retimed_n, clk_core, 3)
 `RETIMED_COPY(apb_reset_core, dut.u_apb_reset_core_sync, dut.u_registers.apb_reset_core_retimed_n, clk_core, 4)
+`RETIMED_COPY(net_reset, dut.u_net_reset_sync, dut.net_reset_retimed_n, clk_net, 2)
 `RETIMED_COPY(core_reset_net, dut.u_core_reset_net_sync, dut.u_network.u_net_transmit.core_reset_net_retimed_n, clk_net, 1)
-`RETIMED_COPY(crossing_reset_net, dut.u_crossing_reset_net_sync, dut.u_network.u_net_transmit.crossing_reset_retimed_n, clk_net, 3)
+`RETIMED_COPY(apb_reset, dut.u_apb_reset_sync, dut.u_registers.apb_reset_retimed_n, pclk, 4)
