@@ -1,6 +1,8 @@
 // Every module input that takes a reset_sync output, or an AND of them, which asserts at once.
 // RESET_COPY(name, port, source at the top, clock of the port, pins: 1 rst_core_n, 2 rst_net_n, 4 presetn)
 // A port whose copy asserts at a clock edge does not belong here, and a new asynchronous copy must be added.
+// Every reset_sync whose retimed output has loads, with one port that takes that output.
+// RETIMED_COPY(name, reset_sync instance, port, clock, pins of the instance's input)
 
 // CLK_CORE, transmit path
 `RESET_COPY(store_intake, dut.u_transmit.u_store_intake.reset_n, dut.core_reset_n, clk_core, 1)
@@ -15,8 +17,6 @@
 
 // CLK_CORE, core ends of the crossings
 `RESET_COPY(network_core, dut.u_network.core_reset_n, dut.core_reset_n, clk_core, 1)
-`RESET_COPY(receive_fifo_vc0_read, dut.u_network.g_vc[0].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
-`RESET_COPY(receive_fifo_vc1_read, dut.u_network.g_vc[1].u_receive_fifo.read_reset_n, dut.crossing_reset_core_n, clk_core, 3)
 
 // CLK_CORE, receive path; its own logic takes the ports of receive_path, its units their own
 `RESET_COPY(receive_path_core, dut.u_receive.core_reset_n, dut.core_reset_n, clk_core, 1)
@@ -38,5 +38,12 @@
 `RESET_COPY(apb_credit_init, dut.u_registers.u_credit_init.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_credit_node, dut.u_registers.u_credit_node.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_handler_index, dut.u_registers.u_handler_index.reset_n, dut.apb_reset_n, pclk, 4)
-`RESET_COPY(apb_request_hold, dut.u_registers.u_request_hold.reset_n, dut.apb_reset_n, pclk, 4)
 `RESET_COPY(apb_read_data, dut.u_registers.u_read_data.reset_n, dut.apb_reset_n, pclk, 4)
+
+// retimed flops, one for each pin in each clock that uses it
+`RETIMED_COPY(core_reset, dut.u_core_reset_sync, dut.u_receive.core_reset_retimed_n, clk_core, 1)
+`RETIMED_COPY(net_reset_core, dut.u_net_reset_core_sync, dut.u_transmit.net_reset_core_retimed_n, clk_core, 2)
+`RETIMED_COPY(apb_reset_core, dut.u_apb_reset_core_sync, dut.u_registers.apb_reset_core_retimed_n, clk_core, 4)
+`RETIMED_COPY(net_reset, dut.u_net_reset_sync, dut.net_reset_retimed_n, clk_net, 2)
+`RETIMED_COPY(core_reset_net, dut.u_core_reset_net_sync, dut.u_network.u_net_transmit.core_reset_net_retimed_n, clk_net, 1)
+`RETIMED_COPY(apb_reset, dut.u_apb_reset_sync, dut.u_registers.apb_reset_retimed_n, pclk, 4)

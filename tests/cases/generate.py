@@ -6,7 +6,7 @@ import random
 import sys
 
 from case import (
-    CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
+    CORE_PERIOD, CREDIT_OUT_READY, CREDIT_RETURN, EVENT_CREDITS_IN, EVENT_FLITS_IN, EVENT_FLITS_OUT, EVENT_HEADS, EVENT_LOADS, EVENT_STORES,
     FIGURE_INJECT, FIGURE_LAUNCHES, FIGURE_RECEIVE, FLIT_IN_RATE, FLIT_OUT_READY0, FLIT_OUT_READY1, LAG_PROBE, POLL,
     POLL_ALWAYS, POLL_ARRIVAL, POLL_MASK, POLL_OFF, POLL_PENDING, READY_ALWAYS, READY_HALF, READY_HIGH, READY_LOW,
     READY_MOSTLY, READY_NEVER, RESET_APB, RESET_CORE, RESET_NET, STORE_RATE, TRIGGER_APB_START, TRIGGER_FLIT_IN,
@@ -1117,7 +1117,52 @@ def apb():
             for _ in range(6):
                 case.apb_read(model.STATUS, nonblocking=True, status_edge=True)
             case.idle()
+
+    # presetn at each point of a table access, with CLK_CORE at four times its period
+    case.note(10)
+    slow_table_cuts(case)
     return case
+
+
+def slow_table_cuts(case, period_ps=5000, offsets=(*range(10_500, 25_000, 1_000), *range(25_000, 100_000, 7_500)),
+                    entry=0x05, node=0x155):
+    """When CLK_CORE is slow, the core half of the handshake can take up a table access several PCLK edges
+    after presetn. Every access that presetn cuts must be carried out in full or not at all, the tables keep
+    every other entry, and every later access must end. Offsets count from the setup phase. They step finely
+    from the rise of the request, 10 ns after it, through the CLK_CORE cycles in which the core half can take
+    it up, and coarsely to past the end of an access, which takes 6 to 8 wait cycles at this period."""
+    values = {model.HANDLER_DATA: (model.HANDLER_INDEX, entry, 1 << 31 | 3 << 28 | 0x0ABCDE0, 1 << 31 | 6 << 28 | 0x0543210),
+              model.CREDIT_DATA: (model.CREDIT_NODE, node, 0x0A0B, 0x1C2D)}
+    case.map_handler(entry, 3, 0x0ABCDE0)
+    case.credit_table(node, 0x0B, 0x0A)
+    case.idle()
+    # two CLK_CORE cycles after the common phase, the slow edges fall just after the PCLK edges
+    case.wait(2, align=True)
+    case.set(CORE_PERIOD, period_ps)
+    for offset in offsets:
+        for address, (select, index, before, after) in values.items():
+            for write in (True, False):
+                case.apb_write(select, index, nonblocking=True)
+                if write:
+                    case.apb_write_cut(address, after)
+                else:
+                    case.apb_read(address, nonblocking=True)
+                case.reset(RESET_APB, TRIGGER_APB_START, offset)
+                case.apb_write(select, index, nonblocking=True)
+                if write:
+                    case.apb_read(address, nonblocking=True, either=(before, after))
+                    case.apb_write(address, before, nonblocking=True)
+                else:
+                    case.apb_read(address, nonblocking=True)
+    case.idle()
+    case.set(CORE_PERIOD, 0)
+
+    # at the nominal period again, no other entry was written and every access ends within its bound
+    for handler in (0, 1, entry):
+        case.apb_write(model.HANDLER_INDEX, handler)
+        case.apb_read(model.HANDLER_DATA)
+    for other in (0, 1, node):
+        case.read_credits(other)
 
 
 def reset_core():
@@ -1446,6 +1491,7 @@ def reset_split(net_resets=20, core_resets=2, apb_resets=8):
     """Each reset alone in mid-traffic at random points of the cycle, for the reset synchronizer model.
 
     Phase 1 probes the model, and phases 2 to 4 take rst_net_n, rst_core_n and presetn, each from a core reset.
+    Phase 5 takes rst_core_n with one flit waiting in a pending register and a message open on the other VC.
     """
     case = Case("reset_split", 11)
     pick = random.Random(11)
@@ -1520,6 +1566,21 @@ def reset_split(net_resets=20, core_resets=2, apb_resets=8):
             case.set(READY_HIGH, 0)
         case.idle()
         case.read_counters()
+
+    # rst_core_n while a refused VC0 head waits in its pending register and a VC1 message is open, the pin
+    # stepped over two CLK_NET cycles so that either VC can be shown in the cycle before it
+    case.phase(5)
+    case.reset(RESET_CORE)
+    case.idle()
+    case.note(step)
+    for number, offset in enumerate(range(0, 2000, 50)):
+        case.set(FLIT_OUT_READY0, READY_NEVER)
+        case.mark()
+        case.message(number % 8, slot_of(number % 8, 0, number), 0x300 + number, 1)
+        case.message((number + 3) % 8, slot_of((number + 3) % 8, 1, number), 0x340 + number, 5)
+        case.reset_after_flits_out(RESET_CORE, 1 + number % 4, offset)
+        case.set(FLIT_OUT_READY0, READY_ALWAYS)
+        case.idle()
     return case
 
 
