@@ -33,8 +33,8 @@ derate and are estimates. Departures from the specification's general rules and 
 the integration notes, section Known limits.
 
 RTL freeze: the RTL in rtl/ is frozen at commit 1e12709. A later RTL change needs a reason from a report, a review
-or a failing test, and is listed here with it. Seven changes, on defect reports and a design review of the first ones, were
-made after freeze:
+or a failing test, and is listed here with it. Seven changes were made after freeze, four on a defect report and
+three on the design review of those four (design review, section Changes after RTL freeze):
 
 | change | commit | reason | test |
 |---|---|---|---|
@@ -42,9 +42,9 @@ made after freeze:
 | the load and flit data registers load no flit at the first edge of a reset | da642a2 | `load_data` showed the fetched flit for one cycle after `rst_core_n` asserted, with `load_data_valid` at 0 | run `reset_core`, step 4 |
 | the receive write register is freed as its write leaves, and the four write-buffer entries are shared by the banks | a2b9e7b | one VC alone was taken at 0.95 flits per CLK_CORE cycle | run `receive`, step 14 |
 | the coalescer assertion `fold_apart_from_drain` judges the selected outcome only (an assertion, no logic) | da642a2 | it fired on legal input, a credit for every counter before the first store | run `credit`, step 0 |
-| the APB request hold also takes `CREDIT_NODE` and `HANDLER_INDEX`, has no reset and stops loading once `presetn` asserts | 487fc11 | review: with CLK_CORE slower than PCLK/3, a table access started by the core half at its first edge after `presetn` took cleared fields, and every later H access hung | none in the bench yet |
-| the crossing resets are the AND of the synchronized copies of each pin, and their own synchronizers are gone | 9084642 | review: two retimed copies of one pin in one clock could assert one edge apart | none in the bench yet |
-| the core ends of the receive FIFOs take the retimed crossing reset | a8c9624 | review: `rx_flit_valid` could fall inside a cycle and reach the handler table's enable and address | none in the bench yet; `no_flit_in_reset` now holds by construction |
+| the APB request hold also takes `CREDIT_NODE` and `HANDLER_INDEX`, has no reset and stops loading once `presetn` asserts | 487fc11 | review: with CLK_CORE slower than PCLK/3, a table access started by the core half at its first edge after `presetn` took cleared fields, and every later H access hung | run `apb`, step 10 |
+| the crossing resets are the AND of the synchronized copies of each pin, and their own synchronizers are gone | 9084642 | review: two retimed copies of one pin in one clock could assert one edge apart | run `reset_split`, phase 5 (reset model built by `tb/run.sh`) |
+| the core ends of the receive FIFOs take the retimed crossing reset | a8c9624 | review: `rx_flit_valid` could fall inside a cycle and reach the handler table's enable and address | run `reset_split` (assertion `no_flit_in_reset`) |
 
 ## Targets and results
 
