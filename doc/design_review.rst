@@ -380,3 +380,83 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - minor
      - Specification follows the scripts.
      - This revision of the specification.
+
+Changes after RTL freeze
+========================
+
+Four RTL changes were made after freeze on a defect report (README, section on RTL freeze): reset copies retimed
+for the logic that a reset must keep, no flit loaded into the load and flit data registers at the first edge of a
+reset, a receive write buffer whose four entries are shared by the banks, and one coalescer assertion. The changed
+RTL and the specification were handed to one reviewer who had no part in the changes. The reviewer worked the reset
+changes through each reset alone and overlapping, the extra cycle in which kept state can still change, and the
+minimum reset lengths, and the write buffer through order after a dropped message, flits of one message in entries
+of different banks, both VCs parking at once, a full buffer with both VCs waiting, and a load reading one bank in
+every cycle, in cycle-level simulations of the units. The cases that held are listed after the table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - V1
+     - ``presetn`` asserts at the edge of a table access while CLK_CORE runs slower than a third of PCLK. The core
+       half starts the access at its first edge after the assertion, when the first PCLK edge in reset has already
+       cleared the request's index, so it asks for word 0, which no unit answers, and every later table access
+       waits until ``rst_core_n``. Hangs in 36 of 151 offsets at a 5-ns core period and 11 of 300 at 10 ns.
+     - moderate
+     - The request hold takes ``CREDIT_NODE`` and ``HANDLER_INDEX`` at the start of the access, has no reset, and
+       loads only outside ``presetn``.
+     - Run ``apb``, step 10 (``presetn`` at 25 points of a table write and read with CLK_CORE at a 5-ns period;
+       before the fix the first cut write hung the next access).
+   * - V2
+     - The per-pin and the crossing copy of one reset pin in one clock came from two synchronizers and could assert
+       one edge apart. Under ``rst_core_n`` a head waiting in its pending register was shown after an abort tail.
+     - minor
+     - Each crossing copy is the AND of the per-pin copies in its clock, so every copy of one pin in one clock
+       comes from one flop.
+     - Run ``reset_split``, step 32, with the model's draw of which retimed copy of a pin asserts late (before
+       the fix a flit other than an abort tail was shown three CLK_NET edges into ``rst_core_n``).
+   * - V3
+     - The specification's effect of ``rst_net_n`` listed the credits in the credit-in FIFO as lost and every
+       partial message as dropped without a count, but the retimed copies keep a credit popped at the first edge
+       and let dispatch decide flits for two edges.
+     - minor
+     - The specification, section Effect of each reset, states the boundary in edges.
+     - This revision of the specification.
+   * - V4
+     - The receive FIFOs' core ends took the crossing reset at once, so ``rx_flit_valid`` could fall within the
+       first edge's setup window and reach the handler table macro's enable and address, which ``rst_net_n``
+       keeps.
+     - minor
+     - The core ends take the retimed crossing copy, the same flops as dispatch's flush.
+     - Run ``reset_split`` (assertion ``no_flit_in_reset``).
+   * - V5
+     - ``load_data_valid`` takes ``rst_core_n`` at once, and a response that escapes the first edge can leave with
+       part of its data cleared by the new reset term of the data register.
+     - minor
+     - None in the RTL. Moving the response registers to the retimed copy made run ``reset_sweep`` fail, since it
+       drives the pin on a clock edge and holds the port off from that edge. The interface specification, section
+       Reset behaviour at the ports, states that such a response may carry a partly cleared flit.
+     - None.
+   * - V6
+     - Messages become visible in arrival order only within each queue, not on the whole VC as the specification
+       said.
+     - minor
+     - Specification corrected.
+     - This revision of the specification.
+   * - V7
+     - The documents gave 16 reset synchronizer flops; the RTL has 18 after V2.
+     - minor
+     - Documents corrected.
+     - This revision of the specification and the integration notes.
+
+The cases that held: two writes to one address after a dropped message, a message with flits in entries of
+different banks, both VCs parking in one cycle, all four entries full with both VCs waiting (longest wait 15
+cycles), the last entry kept for VC0 without starving VC1, a load reading one bank in every cycle, the rule that a
+load never reads a word still in the write buffer, a reset with entries parked, a grant and a transmit FIFO write in
+the extra cycle of ``rst_net_n``, the abort tail owed under ``rst_core_n`` in every order of its two copies, a table
+access at the edge of ``presetn`` at the nominal clocks, and the minimum reset lengths with the extra flop.

@@ -371,8 +371,9 @@ net, and the order of each chain is delivered with the netlist (``scan_chains_ct
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. ``scan_in`` and ``scan_out`` pass through an AND with
 ``test_mode`` at the port, so ``scan_in`` is then ignored and ``scan_out`` held at 0. The 106 bit synchronizer
-flops and the 16 reset synchronizer flops are not in any chain. With ``test_mode`` at 1 and ``scan_en`` at 0, every
-output except ``scan_out`` changes only at a rising edge of ``scan_clk``.
+flops and the 18 reset synchronizer flops (12 that assert at once and 6 that retime them) are not in any chain.
+With ``test_mode`` at 1 and ``scan_en`` at 0, every output except ``scan_out`` changes only at a rising edge of
+``scan_clk``.
 
 Hand-off views
 ==============
