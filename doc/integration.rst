@@ -352,7 +352,7 @@ all gated registers shift. Each scan flop inverts the shifted data, so a chain w
 The flop order is set after the clock tree is built, along the tree, so that most links stay within one leaf
 net, and the order of each chain is delivered with the netlist (``scan_chains_cts.json`` of the flow's build).
 
-.. list-table:: Scan chains (runs route-2 and signoff-4)
+.. list-table:: Scan chains (run place-5)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -361,13 +361,13 @@ net, and the order of each chain is delivered with the netlist (``scan_chains_ct
      - flops in each chain
    * - CLK_CORE
      - 18
-     - 642 to 643
+     - 643 to 644
    * - CLK_NET
      - 5
      - 557 to 558
    * - PCLK
      - 1
-     - 115
+     - 133
 
 In functional mode ``test_mode`` and ``scan_en`` must be 0. ``scan_in`` and ``scan_out`` pass through an AND with
 ``test_mode`` at the port, so ``scan_in`` is then ignored and ``scan_out`` held at 0. The 106 bit synchronizer

@@ -231,6 +231,15 @@ them, so a dash means that stage was not reached.
      - 0 at global route
      - 0 router violations (route and ECO)
      - 10,866.3 um2 (ECO database)
+   * - place-5
+     - placement of the RTL after the changes after freeze (commit 45a98dd, as the landing checks run it)
+     - +0.3 ps
+     - 0.0 ns
+     - -8.4 ps
+     - \-
+     - \-
+     - \-
+     - 10,092 um2
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF
