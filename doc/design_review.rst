@@ -238,16 +238,15 @@ the runs that measured its cause and the effect of its fix.
      - serious
      - The ECO takes every routed wire off after the incremental global route and routes the whole block again from
        the guides. That reroute moves every path by a few picoseconds, so a trim follows on the ECO's extracted
-       database and routes only the nets that it changes. A pin that stops the router without an access point in a
-       trim (DRT-1231, seen once on a net that the trim had not changed, whose pin kept its access point and had no
-       new neighbour) sends the round back to the router once more, with every net routed again from its guides
-       (in run signoff-5 three attempts that rerouted only the nets at such pins stopped on three different pins).
+       database, in rounds, and each round routes the whole block again from its guides too. Routing only the nets
+       that a trim changes stopped at DRT-1231 in the first attempt of every round on record, on scan enable pins
+       of nets that the trim had not changed.
        Both are stages of ``make signoff`` and the final database is the repaired one.
      - Run signoff-1 (full reroute, 0 violations). Run trim-1 (65,417 of 66,432 nets kept their wires). Run
        signoff-3 (the DRT-1231 and its second attempt, 0 violations). Run signoff-4 (a second trim, 0 violations,
        hold met at every corner, SIGNOFF PASS). Run signoff-5 (DRT-1231 in three attempts; then, at commit
        770d9c3 in the same build, the full reroute of the second attempt: 0 violations, hold -5.1 ps at FF after
-       extraction, so a second round ran).
+       extraction, so a second round ran). Run signoff-6 (every trim round routed whole from the start).
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate
