@@ -52,9 +52,9 @@ Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says oth
 
 | target | limit | measured | run |
 |---|---|---|---|
-| store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0 | bench `test=workload`, run `signoff-4` |
+| store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0; receive on one VC alone 1.0 on each VC | bench `test=workload` and `test=receive` step 14, `make ci` at commit 1260eaa |
 | launch to flit port latency | 16.25 ns | 11.675 ns worst over 12 clock phases | bench `test=link`, run `function-2` |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 11 runs pass, 99.8% and 99.6%, 100% and 95% (one control survivor, mutant 101, proved equivalent by `make formal`) | run `signoff-4` |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 12 runs pass, 99.8% and 99.6%, 100% and 95% (one control survivor, mutant 102, proved equivalent by `make formal`, which passes) | `make ci` and `make formal` at commit 1260eaa |
 | gate-level simulation of the bench, synthesized and final netlists | pass | pass, 11 runs from four start states | run `signoff-4` |
 | equivalence of RTL and netlists | pass | pass (4 of 47,471 compare points on random cycles) | run `signoff-4` |
 | setup, both modes, SS, TT, FF, routed | 0 ps | `func` +16.3, +146.4, +207.8 ps; `shift` +4,344.6, +4,381.9, +4,403.3 ps | run `signoff-4` |
