@@ -359,8 +359,8 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - Run route-3 (70.4 ps at a macro clock pin behind a ``BUFx4f``). Run route-4 (macro pins 49.8 ps, register
        pins 59.6 ps, gate pins 93.6 ps at TT behind ``BUFx6f`` groups). The group floor at placement (gate pins
        49.7 ps worst, run route-4). Run signoff-5, routed with the floor, after the ECO: registers 45.4 ps worst,
-       three gate clock pins 62.5 to 63.2 ps behind one ``BUFx16f`` group. Open: the ECO repairs only register
-       clock pins.
+       three gate clock pins 62.5 to 63.2 ps behind one ``BUFx16f`` group. Run signoff-6, with the ECO's slew split
+       extended to gate clock pins: registers 47.1 ps and gate pins 41.2 ps worst at TT after the ECO.
    * - T10
      - The skew budget's parts did not hold on the first trial (trunk 12.5 ps, taps 33.5 ps), and the budget left
        out the SRAM loads and the padding buffers.

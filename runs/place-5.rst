@@ -1,5 +1,5 @@
 place-5: placement of the RTL after the changes after freeze
-===========================================================
+============================================================
 
 The seven RTL changes after freeze (README, section on RTL freeze) were taken through the flow as far as global
 placement, as the landing checks run it (``make ci-flow THREADS=4`` at commit 45a98dd, with its flow). The run

@@ -240,6 +240,17 @@ them, so a dash means that stage was not reached.
      - \-
      - \-
      - 10,092 um2
+   * - signoff-6
+     - trial of the flow on the first four RTL changes after freeze: clean clone of a2b9e7b at 12 threads, routed
+       and through the ECO (clock tree report PASS on both, no clock pin over the slew limit), first trim round
+       routing whole at the end of the record
+     - -2.2 ps (ECO database, extracted)
+     - not recorded
+     - not recorded
+     - -0.4 ps (func, FF, ECO database)
+     - 0 at global route
+     - 0 router violations (route and ECO)
+     - 10,944.6 um2 (ECO database)
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF
@@ -253,4 +264,4 @@ them, so a dash means that stage was not reached.
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the last full run (signoff-4) and the CLK_CORE trees of route-3 and of signoff-5's ECO database.
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the last full run (signoff-4) and the CLK_CORE trees of route-3 and of the ECO databases of signoff-5 and signoff-6.

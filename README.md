@@ -20,15 +20,15 @@ clock tree report, on CLK_CORE register skew (120.7 ps at SS against 80), insert
 Since release 1.0 the flow builds its clock trees itself, by the structure that the specification plans (sections
 Tree plan and Delay and skew budget): a binary CLK_CORE trunk to eight taps, branch, group, gate and leaf levels,
 clock gates copied for each part of their registers, PCLK and CLK_NET built the same way, and the SRAMs on branch
-buffers of their own. Run signoff-5, a clean clone of commit 8a361dc meant as release 1.1, routed it whole and took
-it through the ECO: the clock tree report passes on the routed and on the ECO's extracted databases (CLK_CORE skew
-54.2, 47.4 and 45.4 ps at SS, TT and FF, the latest register at 326.1 ps at SS, every SRAM offset inside its
-window). The run then stopped in the first trim round on DRT-1231, in all three attempts the flow allowed; the trim
-now routes the whole block again after such a stop (commit 770d9c3, which in the same build routed the first round
-with 0 violations), and release 1.1 has to run again from a clean clone. On the ECO's database the utilization check fails (49.90% against 52 +- 1%), since the new tree needs about
-550 um2 less than the builder's. The clock tree report, judged on no final database yet, and the utilization stand
-in signoff/pending. Release 1.0 stays as it is, and main is not
-signed off. Figures that rest on the typical-only SRAM views carry a 10%
+buffers of their own. Seven RTL changes were made after freeze (listed below). Run signoff-6, a clean clone of
+commit a2b9e7b with the first four of them, routed the block with 0 violations and took it through the ECO: the
+clock tree report passes on the routed and the ECO's extracted databases (CLK_CORE skew 53.0, 46.9 and 44.6 ps at
+SS, TT and FF, the latest register at 321.3 ps at SS, every SRAM offset inside its window), no clock pin is over the
+slew limit, and the ECO database has func setup -2.2 ps at SS and hold -0.4 ps at FF, which the trim then repairs.
+That run is a trial of the flow, since the last three RTL changes came after it started, so the RTL of main has been
+placed (run place-5) but not yet routed or signed off. The utilization check fails on the ECO database (50.09%
+against 52 +- 1%), and the clock tree report, judged on no final database yet, and the utilization stand in
+signoff/pending. Release 1.0 stays as it is, and main is not signed off. Figures that rest on the typical-only SRAM views carry a 10%
 derate and are estimates. Departures from the specification's general rules and the known weaknesses are listed in
 the integration notes, section Known limits.
 
@@ -48,7 +48,7 @@ three on the design review of those four (design review, section Changes after R
 
 ## Targets and results
 
-Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says otherwise; those of run signoff-5 are of the structured tree before the trim, which is not signed off.
+Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says otherwise; those of run signoff-6 are of the structured tree on the ECO database, before the trim, with the first four RTL changes after freeze, and are not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -60,13 +60,13 @@ Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says oth
 | setup, both modes, SS, TT, FF, routed | 0 ps | `func` +16.3, +146.4, +207.8 ps; `shift` +4,344.6, +4,381.9, +4,403.3 ps | run `signoff-4` |
 | hold, both modes, SS, TT, FF, routed | 0 ps | `func` +19.9, +13.7, +4.5 ps; `shift` +19.9, +13.7, +5.4 ps | run `signoff-4` |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner | run `signoff-4` |
-| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 120.7, 104.1, 96.1 ps (open), CLK_NET 43.2, 32.3, 29.6 ps at SS, TT, FF; structured tree on the ECO database: CLK_CORE 54.2, 47.4, 45.4 ps, CLK_NET 44.6, 42.3, 42.3 ps | runs `signoff-4`, `signoff-5` |
-| insertion delay | 350 ps | CLK_CORE 408.6, 330.5, 291.4 ps at SS, TT, FF (open at SS); CLK_NET and PCLK pass; structured tree on the ECO database: CLK_CORE 326.1, 263.0, 231.9 ps, CLK_NET 253.3 ps and PCLK 262.7 ps at SS | runs `signoff-4`, `signoff-5` |
-| port skew and clock slew | sign-off limits | pass; clock slew 48.0 ps worst at TT | run `signoff-4` |
-| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; at SS credit banks -10.3 to -5.7 ps against -5 to 34, slot word 4 114.0 to 115.9 ps against at most 96 (open); structured tree on the ECO database: every macro inside at SS and FF, least room 2.2 ps (credit banks) and 3.3 ps (slots) at FF | runs `signoff-4`, `signoff-5` |
-| hold-repair area | 10% of standard-cell area | 2.35% (268.5 um2; func 200.6, shift 73.5 um2) | run `signoff-4` |
+| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 120.7, 104.1, 96.1 ps (open), CLK_NET 43.2, 32.3, 29.6 ps at SS, TT, FF; structured tree on the ECO database: CLK_CORE 53.0, 46.9, 44.6 ps, CLK_NET 46.8, 43.8, 42.6 ps | runs `signoff-4`, `signoff-6` |
+| insertion delay | 350 ps | CLK_CORE 408.6, 330.5, 291.4 ps at SS, TT, FF (open at SS); CLK_NET and PCLK pass; structured tree on the ECO database: CLK_CORE 321.3, 258.6, 227.1 ps, CLK_NET 242.0 ps and PCLK 267.9 ps at SS | runs `signoff-4`, `signoff-6` |
+| port skew and clock slew | sign-off limits | pass; clock slew 48.0 ps worst at TT; structured tree on the ECO database: registers 47.1 ps, gate clock pins 41.2 ps worst at TT | runs `signoff-4`, `signoff-6` |
+| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; at SS credit banks -10.3 to -5.7 ps against -5 to 34, slot word 4 114.0 to 115.9 ps against at most 96 (open); structured tree on the ECO database: every macro inside at SS and FF, least room 3.8 ps (slots) and 14.4 ps (credit banks) at FF | runs `signoff-4`, `signoff-6` |
+| hold-repair area | 10% of standard-cell area | 2.35% (268.5 um2; func 200.6, shift 73.5 um2); structured tree on the ECO database: 0.97% (105.8 um2; func 53.4, shift 52.8 um2) | runs `signoff-4`, `signoff-6` |
 | SLVT share | 25% of cells | 8.01% (5,128 cells) | run `signoff-4` |
-| utilization on the routed database | 52% at 5:1 | 51.20%, die 469.8 x 93.96 um (44,142 um2), 63,999 placed cells; structured tree on the ECO database: 49.90% (open) | runs `signoff-4`, `signoff-5` |
+| utilization on the routed database | 52% at 5:1 | 51.20%, die 469.8 x 93.96 um (44,142 um2), 63,999 placed cells; structured tree on the ECO database: 50.09% (open) | runs `signoff-4`, `signoff-6` |
 | scan shift through every chain, four-state reset | no mismatch, no unknown output | pass (24 chains), pass | run `signoff-4` |
 | power, static IR drop | 3% per rail | 159.2 mW at TT on the workload; 1.19% on VDD, 1.49% on VSS | run `signoff-4` |
 | DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `signoff-4` |
