@@ -522,16 +522,16 @@ Known limits
   their window of -5 to 34 ps early, and slot word 4 is up to 115.9 ps early against its bound of 96 ps. A
   chip-level tree built against release 1.0 must allow for that latency. The structured tree that the flow now
   builds meets those targets on its routed databases (run route-3: skew 44.6, 34.2, 32.7 ps, latest register 316.6 ps
-  at SS; run signoff-6, after the ECO: skew 53.0, 46.9, 44.6 ps, latest register 321.3 ps at SS; every SRAM offset
-  inside its window in both), but no final database of it has been signed off yet, so its final latencies are those
-  of the next release.
-* The structured tree needs about 550 um² less than the builder's, so on the ECO database of run signoff-6 the
-  cells, taps and macros fill 50.09% of the outline that was drawn for 52% (the project's utilization check fails).
+  at SS; run signoff-6, on its final database: skew 52.3, 46.3, 44.0 ps, latest register 320.7 ps at SS; every SRAM
+  offset inside its window in both), but no final database of main's RTL has been signed off yet, so its final
+  latencies are those of the next release.
+* The structured tree needs about 550 um² less than the builder's, so on the final database of run signoff-6 the
+  cells, taps and macros fill 50.12% of the outline that was drawn for 52% (the project's utilization check fails).
   The outline of the next release may be smaller, by about 4% of its area at the same 5:1 aspect; the pin sides and
   macro rows stay as they are.
-* The RTL changes after freeze (README) have not been laid out in full yet. Run signoff-6 routed the first four of
-  them; the three that followed from their design review change the APB request hold, the crossing resets and the
-  receive FIFOs' core ends.
+* The RTL changes after freeze (README) have not been laid out in full yet. Run signoff-6 took the first four of
+  them to a final database; the three that followed from their design review change the APB request hold, the
+  crossing resets and the receive FIFOs' core ends.
 
 The block passes the full sign-off run (SIGNOFF PASS in run signoff-4, release 1.0). The clock tree items above are
 the project's own targets that the sign-off command does not measure; they stand in the list of pending items with

@@ -241,16 +241,16 @@ them, so a dash means that stage was not reached.
      - \-
      - 10,092 um2
    * - signoff-6
-     - trial of the flow on the first four RTL changes after freeze: clean clone of a2b9e7b at 12 threads, routed
-       and through the ECO (clock tree report PASS on both, no clock pin over the slew limit), first trim round
-       routing whole at the end of the record
-     - -2.2 ps (ECO database, extracted)
+     - trial of the flow on the first four RTL changes after freeze: clean clone of a2b9e7b at 12 threads, one trim
+       round routed whole, sign-off on the final database with every layout check passing (SIGNOFF FAIL on the
+       unrecorded run's ``record`` alone); clock tree report PASS on the final database
+     - +14.2 ps (sign-off, final)
+     - 0.0 ns
      - not recorded
-     - not recorded
-     - -0.4 ps (func, FF, ECO database)
+     - +5.6 ps (both modes, FF, sign-off)
      - 0 at global route
-     - 0 router violations (route and ECO)
-     - 10,944.6 um2 (ECO database)
+     - 0 router violations, 0 DRC violations
+     - 10,960.2 um2
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF

@@ -1,13 +1,14 @@
-signoff-6: the first RTL changes after freeze and the flow's new repairs, routed and through the ECO
-====================================================================================================
+signoff-6: the first RTL changes after freeze and the flow's new repairs, from a clean clone to sign-off
+========================================================================================================
 
 ``make signoff THREADS=12`` ran in a clean clone of commit a2b9e7b with ``build/`` empty, from 14:13 UTC. That
 commit holds the first four RTL changes after freeze (README, section on RTL freeze) and three flow changes of
 commit 02f9984: the credit banks' clock branches on the tap nets, clock gate clock pins in the ECO's slew split, and
 every trim round routed whole. The design review of the RTL changes (design review, section Changes after RTL
 freeze) led to three more RTL changes while the run went on, so this run does not lay out the RTL of main and is
-not a release. It serves as the trial of the flow changes on the new RTL. The figures below are the flow's own
-timing (the constraints' derates, extraction of the flow) and the project's scripts, not the sign-off command.
+not a release. It serves as the trial of the flow changes on the new RTL. Until the section on the final database,
+the figures are the flow's own timing (the constraints' derates, extraction of the flow) and the project's
+scripts.
 
 Placement, tree and route
 -------------------------
@@ -99,14 +100,69 @@ Trim
 The trim's plans on the ECO database found 8 hold endpoints under 5 ps at FF (worst -0.2 ps in both modes) and 2
 setup endpoints under 10 ps at SS (worst -2.2 ps), so round 1 ran: 8 delay cells, 180 slew and setup buffers, 8
 resized cells, then every net routed again from its guides without a first attempt on the changed nets alone.
-Before the reroute the trim's own estimate read setup +17.4 ps at SS and hold +5.3 ps at FF. At the time of this
-record that reroute was running.
+Before the reroute the trim's own estimate read setup +17.4 ps at SS and hold +5.3 ps at FF. The reroute routed
+61,716 nets with 0 violations. On its extracted database the six plan sessions found no endpoint under the margins
+(func setup +14.2 ps at SS, hold +5.6 ps at FF; shift hold +5.1 ps at FF), so round 2 did not run and the first
+round's database is the trim's result. The trim took 1 h 10 min.
+
+Final database and sign-off
+---------------------------
+
+The run was stopped by hand at the start of ``make final``, so that a second run could use the memory, and was then
+taken on in the same build: ``make final gds THREADS=12`` (which redid no earlier stage) and ``signoff run
+signoff/rosario_ami.toml -j 12 --out build/signoff/run6``, without ``--record``, followed by the project's checks on
+``7_final.odb``. So this is not one uninterrupted ``make signoff``, and the hand-off views and their read-back, and
+``make formal``, were not run.
+
+The sign-off command gives SIGNOFF FAIL with 27 checks passed. Every check of the layout passes: placement, grid,
+routing (0 router violations), parasitics, corners, slack, electrical, clocks, power, ir, drc (0 violations on the 94
+windows that the deck read), lvs, macros, constrained, exceptions, sdc, crossings, equiv, rtl and gatesim. The one
+failure is ``record``, which compares the run with the figures recorded for release 1.0 (cell area 10,960 against
+11,421 um2, wire length 617,015 against 632,260 um); a run with ``--record`` writes the new figures instead. ``lock``
+is not applicable from the clone's folder, which has no lock beside it. Mutants pass at 100% and 85% control with
+survivors 94, 102 and 106 of this commit, which the tests on main now kill (94, 106) or prove (102).
+
+.. list-table:: Sign-off figures of the final database (``report.json``)
+   :header-rows: 1
+
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - func setup
+     - +14.2 ps
+     - +161.3 ps
+     - +224.9 ps
+   * - func hold
+     - +24.7 ps
+     - +14.0 ps
+     - +5.6 ps
+   * - shift setup
+     - +4,349.9 ps
+     - +4,387.0 ps
+     - +4,404.8 ps
+   * - shift hold
+     - +24.7 ps
+     - +14.0 ps
+     - +5.6 ps
+
+Power at TT on the workload is 160.4 mW, 9.3 mW of it in the clock network, and static IR drop is 1.21%. The worst
+clock slew is 47.2 ps and port skew 41.7 ps. The worst setup and hold path of each mode are in
+``signoff-6_paths.txt`` (``scripts/path_excerpts.py``); the worst func setup path still runs from the slot read-word
+register to a staging VC1 output register.
+
+The project's checks on ``7_final.odb``: the clock tree report passes (CLK_CORE skew 52.3, 46.3, 44.0 ps at SS, TT,
+FF, latest register 320.7, 258.0, 226.6 ps; CLK_NET skew 47.1, 44.2, 42.9 ps; credit banks 21.0 to 25.7 ps at SS and
+15.1 to 23.7 ps at FF, slots 42.9 to 53.4 ps at FF), the first pass of that report on a final database. Vt mix, the
+scan shift simulation through all 24 chains and the four-state reset simulation pass. Hold-repair cells take 106.2
+um2, 0.97% of 10,960.2 um2 (func 53.8, shift 52.9; CLK_CORE 49.2, CLK_NET 56.8, PCLK 0.2 um2), and SLVT is 5.51%
+of cells. Utilization fails at 50.12% against 52 +- 1%. The clock cells are as on the ECO database.
 
 What was not run
 ----------------
 
-The result of the first trim round and anything after it (further rounds, the final database, GDS, the hand-off
-views, the sign-off command and the project's checks on the final database) are not part of this record. The
+The hand-off views, their read-back and ``make formal`` were not run on this build, and the sign-off run was not
+recorded. This run does not hold the review's three RTL changes, so none of its figures is of the RTL of main. The
 CLK_CORE tree over the ECO database is in ``signoff-6_clock_tree.png`` (``flow/clock_tree_image.py``): the credit
-banks' branch buffers now hang on the taps of the north half. The clock tree report ran on the routed and ECO
-databases with the flow's extraction for every corner, as in run signoff-5.
+banks' branch buffers now hang on the taps of the north half. The clock tree reports on the routed and ECO databases
+read the flow's extraction for every corner, as in run signoff-5; the one on the final database extracts by itself.

@@ -21,14 +21,15 @@ Since release 1.0 the flow builds its clock trees itself, by the structure that 
 Tree plan and Delay and skew budget): a binary CLK_CORE trunk to eight taps, branch, group, gate and leaf levels,
 clock gates copied for each part of their registers, PCLK and CLK_NET built the same way, and the SRAMs on branch
 buffers of their own. Seven RTL changes were made after freeze (listed below). Run signoff-6, a clean clone of
-commit a2b9e7b with the first four of them, routed the block with 0 violations and took it through the ECO: the
-clock tree report passes on the routed and the ECO's extracted databases (CLK_CORE skew 53.0, 46.9 and 44.6 ps at
-SS, TT and FF, the latest register at 321.3 ps at SS, every SRAM offset inside its window), no clock pin is over the
-slew limit, and the ECO database has func setup -2.2 ps at SS and hold -0.4 ps at FF, which the trim then repairs.
-That run is a trial of the flow, since the last three RTL changes came after it started, so the RTL of main has been
-placed (run place-5) but not yet routed or signed off. The utilization check fails on the ECO database (50.09%
-against 52 +- 1%), and the clock tree report, judged on no final database yet, and the utilization stand in
-signoff/pending. Release 1.0 stays as it is, and main is not signed off. Figures that rest on the typical-only SRAM views carry a 10%
+commit a2b9e7b with the first four of them, routed the block, took it through the ECO and one trim round, and on its
+final database every layout check of the sign-off command passes (setup +14.2 ps at SS, hold +5.6 ps at FF in both
+modes); the command gives SIGNOFF FAIL there only because that run was not recorded (its `record` check compares
+with release 1.0), and the run was taken on by hand after a stop. The clock tree report passes on that final
+database (CLK_CORE skew 52.3, 46.3 and 44.0 ps at SS, TT and FF, the latest register at 320.7 ps at SS, every SRAM
+offset inside its window). That run is a trial of the flow, since the last three RTL changes came after it
+started, so the RTL of main has been placed (run place-5) but not yet routed or signed off. The utilization check
+fails (50.12% against 52 +- 1%), and the clock tree report, not yet judged on a final database of main, and the
+utilization stand in signoff/pending. Release 1.0 stays as it is, and main is not signed off. Figures that rest on the typical-only SRAM views carry a 10%
 derate and are estimates. Departures from the specification's general rules and the known weaknesses are listed in
 the integration notes, section Known limits.
 
@@ -48,7 +49,7 @@ three on the design review of those four (design review, section Changes after R
 
 ## Targets and results
 
-Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says otherwise; those of run signoff-6 are of the structured tree on the ECO database, before the trim, with the first four RTL changes after freeze, and are not signed off.
+Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says otherwise; those of run signoff-6 are of the structured tree on its final database, with the first four RTL changes after freeze, and are not signed off.
 
 | target | limit | measured | run |
 |---|---|---|---|
@@ -57,18 +58,18 @@ Figures from run signoff-4 (release 1.0, commit 23e49be) unless the row says oth
 | testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 12 runs pass, 99.8% and 99.6%, 100% and 95% (one control survivor, mutant 102, proved equivalent by `make formal`, which passes) | `make ci` and `make formal` at commit 1260eaa |
 | gate-level simulation of the bench, synthesized and final netlists | pass | pass, 11 runs from four start states | run `signoff-4` |
 | equivalence of RTL and netlists | pass | pass (4 of 47,471 compare points on random cycles) | run `signoff-4` |
-| setup, both modes, SS, TT, FF, routed | 0 ps | `func` +16.3, +146.4, +207.8 ps; `shift` +4,344.6, +4,381.9, +4,403.3 ps | run `signoff-4` |
-| hold, both modes, SS, TT, FF, routed | 0 ps | `func` +19.9, +13.7, +4.5 ps; `shift` +19.9, +13.7, +5.4 ps | run `signoff-4` |
+| setup, both modes, SS, TT, FF, routed | 0 ps | `func` +16.3, +146.4, +207.8 ps; `shift` +4,344.6, +4,381.9, +4,403.3 ps; structured tree: `func` +14.2, +161.3, +224.9 ps, `shift` +4,349.9, +4,387.0, +4,404.8 ps | runs `signoff-4`, `signoff-6` |
+| hold, both modes, SS, TT, FF, routed | 0 ps | `func` +19.9, +13.7, +4.5 ps; `shift` +19.9, +13.7, +5.4 ps; structured tree: +24.7, +14.0, +5.6 ps in both modes | runs `signoff-4`, `signoff-6` |
 | slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner | run `signoff-4` |
-| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 120.7, 104.1, 96.1 ps (open), CLK_NET 43.2, 32.3, 29.6 ps at SS, TT, FF; structured tree on the ECO database: CLK_CORE 53.0, 46.9, 44.6 ps, CLK_NET 46.8, 43.8, 42.6 ps | runs `signoff-4`, `signoff-6` |
-| insertion delay | 350 ps | CLK_CORE 408.6, 330.5, 291.4 ps at SS, TT, FF (open at SS); CLK_NET and PCLK pass; structured tree on the ECO database: CLK_CORE 321.3, 258.6, 227.1 ps, CLK_NET 242.0 ps and PCLK 267.9 ps at SS | runs `signoff-4`, `signoff-6` |
-| port skew and clock slew | sign-off limits | pass; clock slew 48.0 ps worst at TT; structured tree on the ECO database: registers 47.1 ps, gate clock pins 41.2 ps worst at TT | runs `signoff-4`, `signoff-6` |
-| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; at SS credit banks -10.3 to -5.7 ps against -5 to 34, slot word 4 114.0 to 115.9 ps against at most 96 (open); structured tree on the ECO database: every macro inside at SS and FF, least room 3.8 ps (slots) and 14.4 ps (credit banks) at FF | runs `signoff-4`, `signoff-6` |
-| hold-repair area | 10% of standard-cell area | 2.35% (268.5 um2; func 200.6, shift 73.5 um2); structured tree on the ECO database: 0.97% (105.8 um2; func 53.4, shift 52.8 um2) | runs `signoff-4`, `signoff-6` |
+| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 120.7, 104.1, 96.1 ps (open), CLK_NET 43.2, 32.3, 29.6 ps at SS, TT, FF; structured tree, final database: CLK_CORE 52.3, 46.3, 44.0 ps, CLK_NET 47.1, 44.2, 42.9 ps | runs `signoff-4`, `signoff-6` |
+| insertion delay | 350 ps | CLK_CORE 408.6, 330.5, 291.4 ps at SS, TT, FF (open at SS); CLK_NET and PCLK pass; structured tree, final database: CLK_CORE 320.7, 258.0, 226.6 ps, CLK_NET 243.2 ps and PCLK 268.7 ps at SS | runs `signoff-4`, `signoff-6` |
+| port skew and clock slew | sign-off limits | pass; clock slew 48.0 ps worst at TT; structured tree: clock slew 47.2 ps worst (sign-off), gate clock pins 41.2 ps worst at TT on the ECO database | runs `signoff-4`, `signoff-6` |
+| SRAM clock offset | windows by macro group, specification section SRAM clock offset | inside at FF; at SS credit banks -10.3 to -5.7 ps against -5 to 34, slot word 4 114.0 to 115.9 ps against at most 96 (open); structured tree, final database: every macro inside at SS and FF, least room 3.9 ps (slots) and 15.1 ps (credit banks) at FF | runs `signoff-4`, `signoff-6` |
+| hold-repair area | 10% of standard-cell area | 2.35% (268.5 um2; func 200.6, shift 73.5 um2); structured tree, final database: 0.97% (106.2 um2; func 53.8, shift 52.9 um2) | runs `signoff-4`, `signoff-6` |
 | SLVT share | 25% of cells | 8.01% (5,128 cells) | run `signoff-4` |
-| utilization on the routed database | 52% at 5:1 | 51.20%, die 469.8 x 93.96 um (44,142 um2), 63,999 placed cells; structured tree on the ECO database: 50.09% (open) | runs `signoff-4`, `signoff-6` |
+| utilization on the routed database | 52% at 5:1 | 51.20%, die 469.8 x 93.96 um (44,142 um2), 63,999 placed cells; structured tree, final database: 50.12% (open) | runs `signoff-4`, `signoff-6` |
 | scan shift through every chain, four-state reset | no mismatch, no unknown output | pass (24 chains), pass | run `signoff-4` |
-| power, static IR drop | 3% per rail | 159.2 mW at TT on the workload; 1.19% on VDD, 1.49% on VSS | run `signoff-4` |
+| power, static IR drop | 3% per rail | 159.2 mW at TT on the workload; 1.19% on VDD, 1.49% on VSS; structured tree: 160.4 mW (clock 9.3 mW), 1.21% | runs `signoff-4`, `signoff-6` |
 | DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `signoff-4` |
 | hand-off views read back | every view | pass (LEF, GDS, Liberty in `func` at SS, TT, FF and `shift` at SS, FF on every port bit within 1.24 ps of flat timing, the earliest clock-to-output not compared; netlist with SPEF and SDC equal to sign-off) | views of run `signoff-4` |
 
