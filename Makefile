@@ -153,11 +153,12 @@ define trim
 	TRIM_ROUND=$(1) FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim$(1).log
 endef
 
-# endpoints under the trim's margins in the six sessions of plan $(1), or a failure where a session
-# gave no figure
-trim_under = $$(sed -n 's/^trim margins .*: \([0-9]*\) hold endpoints under .*, \([0-9]*\) setup endpoints under .*/\1 \2/p' \
-  $(LOGS)/6_$(1)_*.log | awk '{ sum += $$1 + $$2 } END { if (NR != 6) exit 1; print sum }') || \
-  { echo "trim: the sessions of $(1) did not all report the margins" >&2; exit 1; }
+# endpoints under the trim's margins and SRAM clocks with less than its room in their offset windows,
+# in the six sessions of plan $(1), or a failure where a session gave no figure
+trim_under = $$({ sed -n 's/^trim margins .*: \([0-9]*\) hold endpoints under .*, \([0-9]*\) setup endpoints under .*/\1 \2/p' \
+  $(LOGS)/6_$(1)_*.log; sed -n 's/^trim SRAM clocks .*: \([0-9]*\) under .* of room .*/\1 0/p' $(LOGS)/6_$(1)_*.log; } | \
+  awk '{ sum += $$1 + $$2 } END { if (NR != 12) exit 1; print sum }') || \
+  { echo "trim: the sessions of $(1) did not all report the margins and SRAM clocks" >&2; exit 1; }
 
 # The trim runs in rounds, at most three, each on the database that the round before left, and
 # round 1 on the ECO's. A round runs only where its plans, made on that database in the six
@@ -174,9 +175,9 @@ define trim_round
 	  exit 0; \
 	fi; \
 	under=$(call trim_under,trim$(1)_plan); \
-	{ echo "round $(1) on $(2), planned:"; grep -h "^trim margins" $(LOGS)/6_trim$(1)_plan_*.log; } >$$report.new; \
+	{ echo "round $(1) on $(2), planned:"; grep -h "^trim margins\|^trim SRAM clocks" $(LOGS)/6_trim$(1)_plan_*.log; } >$$report.new; \
 	if [ $$under -eq 0 ]; then \
-	  echo "round $(1) not run: no endpoint of $(2) is under the margins" | tee -a $$report.new; \
+	  echo "round $(1) not run: no endpoint or SRAM clock of $(2) is under the margins" | tee -a $$report.new; \
 	  mv $$report.new $$report; \
 	  exit 0; \
 	fi; \
@@ -184,7 +185,7 @@ define trim_round
 	EXTRACT_INPUT=6_trim$(1) $(OPENROAD) flow/extract.tcl 2>&1 | tee $(LOGS)/6_extract_trim$(1).log; \
 	$(call hold_plans,6_trim$(1),trim$(word $(1),2 3 4)_plan,flow/trim_plan.tcl); \
 	{ grep "^trim round" $(LOGS)/6_trim$(1).log; \
-	  echo "6_trim$(1), planned:"; grep -h "^trim margins" $(LOGS)/6_trim$(word $(1),2 3 4)_plan_*.log; } >>$$report.new; \
+	  echo "6_trim$(1), planned:"; grep -h "^trim margins\|^trim SRAM clocks" $(LOGS)/6_trim$(word $(1),2 3 4)_plan_*.log; } >>$$report.new; \
 	mv $$report.new $$report)
 endef
 
@@ -209,7 +210,7 @@ $(FLOW_BUILD)/6_trim.odb: $(STAMPS)/trim
 	if [ $$last = 6_trim3 ]; then \
 	  under=$(call trim_under,trim4_plan); \
 	  if [ $$under -gt 0 ]; then \
-	    echo "WARNING trim: $$under endpoints of 6_trim3 are still under the margins after three rounds, and sign-off judges them" | \
+	    echo "WARNING trim: $$under endpoints or SRAM clocks of 6_trim3 are still under the margins after three rounds, and sign-off judges them" | \
 	      tee -a $(FLOW_BUILD)/reports/6_trim.txt >&2; \
 	  fi; \
 	fi; \

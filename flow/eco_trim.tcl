@@ -47,6 +47,85 @@ set_global_routing_layer_adjustment $min_routing_layer-M5 0.25
 set_global_routing_layer_adjustment M6-$max_routing_layer 0.15
 global_route -start_incremental
 
+# SRAM clock offsets: a macro with less than the plan's 5 ps of room in its window at SS or FF
+# takes the number of BUFx6f (SLVT, the tree's flavour), up to three, in front of its macro
+# buffer that leaves it the most room at both corners. Each is taken as 12.9 ps later at SS, as
+# one such buffer measured before a credit bank's macro buffer with placement parasitics on the
+# routed database of run signoff-7, and 0.65 times that at FF. A macro that is too late is left
+# as it is, since its only repair would be a larger macro buffer than the SRAM clock stage chose.
+set sram_offsets {}
+foreach corner {SS FF} {
+  set file [open $build/trim${round}_plan_sram_$corner.txt]
+  foreach line [split [read $file] \n] {
+    if {$line ne ""} {
+      lassign $line name late early low high
+      dict set sram_offsets $name $corner [list $late $early $low $high]
+    }
+  }
+  close $file
+}
+set sram_step {SS 12.9 FF 8.4}
+set sram_buffers 0
+set sram_macros 0
+dict for {name corners} $sram_offsets {
+  if {[dict size $corners] != 2} {
+    error "trim: the SRAM clock plans give $name at [dict keys $corners] only"
+  }
+  set best_room -inf
+  set best 0
+  set room_now inf
+  for {set count 0} {$count <= 3} {incr count} {
+    set room inf
+    dict for {corner entry} $corners {
+      lassign $entry late early low high
+      set shift [expr {$count * [dict get $sram_step $corner]}]
+      set room [expr {min($room, $late - $shift - $low, $high - $early + $shift)}]
+    }
+    if {$count == 0} {
+      set room_now $room
+    }
+    if {$room > $best_room + 0.05} {
+      set best_room $room
+      set best $count
+    }
+  }
+  if {$room_now >= 5.0 || $best == 0} {
+    continue
+  }
+  set macro [$block findInst $name]
+  if {$macro eq "NULL"} {
+    error "trim: no macro $name"
+  }
+  set drivers {}
+  foreach iterm [$macro getITerms] {
+    if {[[$iterm getMTerm] getName] in {clk rclk wclk} && [$iterm getNet] ne "NULL"} {
+      dict set drivers [[[$iterm getNet] getFirstOutput] getInst] 1
+    }
+  }
+  set driver [lindex [dict keys $drivers] 0]
+  if {[dict size $drivers] != 1 || ![string match sram_clock_*_buffer [$driver getName]]} {
+    error "trim: $name is not clocked by one SRAM clock buffer"
+  }
+  for {set index 0} {$index < $best} {incr index} {
+    set input [[$driver findITerm A] getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_SL] \
+      sram_delay_${round}_$sram_buffers]
+    set net [odb::dbNet_create $block sram_delay_net_${round}_$sram_buffers]
+    $net setSigType CLOCK
+    [$driver findITerm A] disconnect
+    [$buffer findITerm A] connect $input
+    [$buffer findITerm Y] connect $net
+    [$driver findITerm A] connect $net
+    $buffer setLocation {*}[$driver getLocation]
+    $buffer setPlacementStatus PLACED
+    incr sram_buffers
+  }
+  incr sram_macros
+  puts [format "trim round %s: %s, %.1f ps of room, %d clock buffers before its macro buffer for %.1f ps" \
+    $round $name $room_now $best $best_room]
+}
+puts "trim round $round: $sram_buffers SRAM clock buffers on $sram_macros macros"
+
 # Delay cells from the trim plans of each mode and corner, each cut to what the pin's setup
 # slack at SS allows, as in the ECO.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_L}]
