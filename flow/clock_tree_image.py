@@ -21,7 +21,7 @@ CLASSES = [
     ("leaf", r"clock_core_leaf_\w+_buffer", "leaves", 0xd2b48c, 0.9, 1),
     ("skew", r"skew_buffer_\w+", "skew padding", 0x8888ff, 0.9, 1),
     ("sram_branch", r"sram_branch_\d+_buffer", "SRAM branches", 0xff5fa0, 2.2, 2),
-    ("sram_clock", r"sram_clock_\d+_buffer", "SRAM clock buffers", 0xffc8e6, 1.8, 2),
+    ("sram_clock", r"sram_clock_\d+_buffer|sram_delay_\d+_\d+", "SRAM clock buffers", 0xffc8e6, 1.8, 2),
     ("other", None, "other", 0x999999, 2.4, 2),
 ]
 REQUIRED = ["root", "trunk_1", "trunk_2", "tap", "branch", "group", "gate", "leaf", "sram_branch", "sram_clock"]

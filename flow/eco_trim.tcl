@@ -206,6 +206,7 @@ set changed_nets {}
 set added 0
 set planned 0
 set hold_buffers 0
+set sram_added 0
 set resized 0
 set moved 0
 foreach inst [$block getInsts] {
@@ -226,6 +227,8 @@ foreach inst [$block getInsts] {
       incr planned
     } elseif {[regexp {^hold\d+$} $name]} {
       incr hold_buffers
+    } elseif {[string match sram_delay_${round}_* $name]} {
+      incr sram_added
     }
   }
   foreach iterm [$inst getITerms] {
@@ -237,7 +240,8 @@ foreach inst [$block getInsts] {
 }
 global_route -end_incremental
 puts "trim round $round: $added cells added ($planned delay cells from the plans, $hold_buffers hold buffers,\
-  [expr {$added - $planned - $hold_buffers}] slew and setup buffers), $resized resized, $moved moved"
+  $sram_added SRAM clock buffers, [expr {$added - $planned - $hold_buffers - $sram_added}] slew and setup buffers),\
+  $resized resized, $moved moved"
 puts "trim round $round: [dict size $changed_nets] nets on them"
 report_worst "trim round $round after repair, new nets unextracted:"
 close $timing

@@ -16,11 +16,12 @@ import openroad_session as session
 
 PORTS = {"clk_core": "CLK_CORE", "clk_net": "CLK_NET", "pclk": "PCLK"}
 
-# role by instance name, first match wins (flow/cts.tcl, flow/clock_skew.tcl, flow/cts_repair.tcl, the ECO)
+# role by instance name, first match wins (flow/cts.tcl, flow/clock_skew.tcl, flow/cts_repair.tcl, the ECO, the trim)
 ROLES = [
     ("mux", r"^u_clock_mux_\w+\.u_and_or$"),
     ("padding", r"^skew_buffer_"),
     ("SRAM", r"^sram_(branch|clock)_\d+_buffer$"),
+    ("SRAM delay", r"^sram_delay_\d+_\d+$"),
     ("root", r"_root_buffer$"),
     ("trunk", r"^clock_core_trunk_"),
     ("repeater", r"_repeater_\d+_buffer$"),
