@@ -67,16 +67,16 @@ foreach corner {SS FF} {
 set sram_step {SS 12.9 FF 8.4}
 set sram_buffers 0
 set sram_macros 0
-dict for {name corners} $sram_offsets {
-  if {[dict size $corners] != 2} {
-    error "trim: the SRAM clock plans give $name at [dict keys $corners] only"
+dict for {name by_corner} $sram_offsets {
+  if {[dict size $by_corner] != 2} {
+    error "trim: the SRAM clock plans give $name at [dict keys $by_corner] only"
   }
   set best_room -inf
   set best 0
   set room_now inf
   for {set count 0} {$count <= 3} {incr count} {
     set room inf
-    dict for {corner entry} $corners {
+    dict for {corner entry} $by_corner {
       lassign $entry late early low high
       set shift [expr {$count * [dict get $sram_step $corner]}]
       set room [expr {min($room, $late - $shift - $low, $high - $early + $shift)}]
