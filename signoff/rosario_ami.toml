@@ -81,9 +81,9 @@ reason = "FIFO words are written at the edge that moves the write pointer and ar
 # busy flag
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_network.busy_core_reg"]
+from = ["u_registers.u_table_access.busy_registered_reg"]
 to = ["u_network.u_busy_sync.first_stage*", "u_registers.u_core_busy_sync.first_stage*"]
-reason = "registered core busy flag, read by the network side and by APB; synthesis merges the equal copy in table_access into it"
+reason = "registered core busy flag, read by the network side and by APB; synthesis merges the equal copy in network_interface (busy_core) into the one of table_access"
 
 # apb handshake
 [[crossing]]
