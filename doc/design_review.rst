@@ -246,7 +246,8 @@ the runs that measured its cause and the effect of its fix.
        signoff-3 (the DRT-1231 and its second attempt, 0 violations). Run signoff-4 (a second trim, 0 violations,
        hold met at every corner, SIGNOFF PASS). Run signoff-5 (DRT-1231 in three attempts; then, at commit
        770d9c3 in the same build, the full reroute of the second attempt: 0 violations, hold -5.1 ps at FF after
-       extraction, so a second round ran). Run signoff-6 (every trim round routed whole from the start).
+       extraction, so a second round ran). Run signoff-6 (every trim round routed whole from the start). Run signoff-7
+       (release 1.1): two rounds, each routed whole with 0 violations; the first also delayed the four credit banks' clocks for their SS offset window.
    * - C5
      - No slew repair ran after placement, and 930 pins were over the slew limit at SS.
      - moderate
@@ -320,8 +321,8 @@ through the plan with timing sessions of their own, and gave T1 to T12.
        the main balance of the last tap region.
      - Run route-3 (window 30 ps: 531 padding buffers, the latest register at SS behind one, skew 32.7 ps at FF). Run
        route-4 (window 50 ps: 4 padding buffers, skew 73.5 ps at FF). Run signoff-5 (window 30 ps with the group
-       floor: 463 of 1,583 CLK_CORE buffers and 256 of 573 CLK_NET buffers are padding). Open: the padding is not the
-       exception.
+       floor: 463 of 1,583 CLK_CORE buffers and 256 of 573 CLK_NET buffers are padding). Run signoff-7 (release 1.1,
+       final database): 982 of 2,161 CLK_CORE buffers and 249 of 571 CLK_NET buffers are padding, since the FF pass of the skew stage padded 1,220 leaf nets (514 in run signoff-6). Open: the padding is not the exception.
    * - T5
      - The placement estimate reads every clock wire at 33 ohm per um, while the trunk runs on M6, so it does not
        rank the registers as global routing does.
@@ -335,8 +336,7 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - moderate
      - The repair after the tree and the ECO repair the gating checks. Sign-off equivalence takes clock gates as
        enables and allows cloned gates.
-     - Open: equivalence and crossings on a final netlist with the copies come with release 1.1, which run
-       signoff-5 did not reach.
+     - Run signoff-7 (release 1.1): equivalence and crossings pass on the final netlist with 402 CLK_CORE, 158 CLK_NET and 9 PCLK gate copies (equivalence with scan_en and test_mode at 0; 331 of 331 outputs and 14,633 of 14,633 registers proved).
    * - T7
      - The tool's builder moved the PCLK mux 200 um from its pin and left the pin's wire unbuffered (624 ps of slew at
        SS), PCLK registers saw 98.5 ps of clock slew at TT, and insertion reached 356.9 ps at global route.
@@ -360,7 +360,8 @@ through the plan with timing sessions of their own, and gave T1 to T12.
        pins 59.6 ps, gate pins 93.6 ps at TT behind ``BUFx6f`` groups). The group floor at placement (gate pins
        49.7 ps worst, run route-4). Run signoff-5, routed with the floor, after the ECO: registers 45.4 ps worst,
        three gate clock pins 62.5 to 63.2 ps behind one ``BUFx16f`` group. Run signoff-6, with the ECO's slew split
-       extended to gate clock pins: registers 47.1 ps and gate pins 41.2 ps worst at TT after the ECO.
+       extended to gate clock pins: registers 47.1 ps and gate pins 41.2 ps worst at TT after the ECO. Run signoff-7
+       (release 1.1): the sign-off clock slew check reads 42.2 ps worst at TT on the register clock pins; the gate clock pins were not measured on its final database.
    * - T10
      - The skew budget's parts did not hold on the first trial (trunk 12.5 ps, taps 33.5 ps), and the budget left
        out the SRAM loads and the padding buffers.
@@ -373,7 +374,7 @@ through the plan with timing sessions of their own, and gave T1 to T12.
      - minor
      - The muxes stay at their pins, where placement built the scan clock's repeaters.
      - Run route-3 (shift hold -5.9 ps at FF before the ECO). Run signoff-5 (shift hold +0.6 ps at FF on the ECO
-       database, before the trim). Open: the scan shift simulation on a final database comes with release 1.1.
+       database, before the trim). Run signoff-7 (release 1.1): the scan shift simulation on the final database passes through all 24 chains with 0 mismatches.
    * - T12
      - The documents and the scripts disagreed on the slot window of the SRAM clock stage and on the gate count.
      - minor

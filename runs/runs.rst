@@ -251,6 +251,25 @@ them, so a dash means that stage was not reached.
      - 0 at global route
      - 0 router violations, 0 DRC violations
      - 10,960.2 um2
+   * - signoff-7
+     - release 1.1: the RTL of main, clean clone at 12 threads, route and ECO at ddd4f12, the trim with SRAM clock
+       offsets at a2caea2 (two rounds), sign-off on the final database: SIGNOFF PASS (recorded); clock tree report PASS, utilization 50.62% (FAIL)
+     - +27.9 ps (sign-off, final)
+     - 0.0 ns
+     - not recorded
+     - +5.2 ps (both modes, FF, sign-off)
+     - 0 at global route
+     - 0 router violations, 0 DRC violations
+     - 11,174.1 um2
+   * - release-1.1
+     - ``signoff run --release`` beside signoff-7: SIGNOFF PASS, 29 checks
+     - as signoff-7
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF
@@ -264,4 +283,4 @@ them, so a dash means that stage was not reached.
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the last full run (signoff-4) and the CLK_CORE trees of route-3 and of the ECO databases of signoff-5 and signoff-6.
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the final database of release 1.1 (signoff-7) and the CLK_CORE trees of route-3, of the ECO databases of signoff-5 and signoff-6 and of the final database of signoff-7.

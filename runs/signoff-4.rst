@@ -106,4 +106,5 @@ the sign-off slacks.
 ``make signoff`` therefore ends with an error: the clock tree report is the one check that fails, and it stands in
 signoff/pending after three attempts (route-2 with the builder's tree and the skew stage, signoff-1 with the
 calibrated estimates and SRAM targets by group, signoff-3 and this run with the SLVT tree). The routed layout
-picture of this run's final database is runs/route_layout.png, and its hold-repair report is runs/hold_repair.txt.
+picture and the hold-repair report of this run's final database were committed as runs/route_layout.png and
+runs/hold_repair.txt at 23e49be; since release 1.1 those files are of run signoff-7.
