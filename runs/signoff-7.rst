@@ -242,7 +242,8 @@ in ``signoff-7_clock_tree.png`` (``flow/clock_tree_image.py``).
 What was not run
 ----------------
 
-Every stage, check and view of ``make signoff`` ran on this database. The make was stopped and started again
+Every stage, check and view of ``make signoff`` ran on this database. The last ``make signoff`` (00:32 to 01:57
+UTC) exited with status 2, on the utilization check alone; every other check in it passed. The make was stopped and started again
 three times, as the section on how the build grew gives, and every later start matched the stamps of the stages
 before it, so no stage ran twice on different inputs. The scan shift and reset simulations were also run by hand on
 the final database while ``make formal`` ran, with the same results. The gate clock pins' slew was not measured on
