@@ -13,8 +13,9 @@ level in ASAP7 with 23 SRAM macros, CLK_CORE at 800 MHz, CLK_NET at 1 GHz, PCLK 
 Release 1.1 is commit a2caea2: the RTL of release 1.0 with the seven changes after freeze listed below, and the
 flow's own clock trees. It is signed off with the sign-off configuration of commit f3f4342, which differs from
 a2caea2 in one crossing entry (the name of the busy flag's register after synthesis) and in documents. In a clean
-clone, `make signoff THREADS=12` ran the trim at a2caea2 and the final database, the hand-off views, the recorded
-sign-off run, the read-back of the views, `make formal` and the project's own checks at f3f4342 (run signoff-7); the
+clone, `make signoff THREADS=12` ran the trim, the final database and the hand-off views at a2caea2, and the
+recorded sign-off run, the read-back of the views, `make formal` and the project's own checks at f3f4342 (run
+signoff-7); the
 stages before the trim came from the same build, made by earlier commits from inputs equal in content (every stage
 stamp matched), as the run record gives. `signoff run signoff/rosario_ami.toml --release` ran beside it (run
 release-1.1). Both give **SIGNOFF PASS** for rosario_ami. The project's own checks pass on the final database (clock tree
