@@ -1,6 +1,7 @@
 module load_port (
   input  logic         clock,
   input  logic         reset_n,
+  input  logic         reset_retimed_n,
   input  logic         core_busy,
   input  logic         test_enable,
 
@@ -52,9 +53,13 @@ module load_port (
   assign read_core = load_core;
   assign read_vc = load_vc;
 
+  // The load pipeline and its response register take the retimed reset, so that all of
+  // them take a reset at one edge. A response is then either complete or absent, while
+  // load_ready keeps the copy that asserts at once and still falls at the first edge.
+
   // read stage
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_retimed_n) begin
       request_valid <= 1'b0;
     end else begin
       request_valid <= read_request;
@@ -68,7 +73,7 @@ module load_port (
 
   // bank data in the next cycle
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_retimed_n) begin
       fetch_valid <= 1'b0;
     end else begin
       fetch_valid <= request_valid;
@@ -96,7 +101,7 @@ module load_port (
     assign read_here = flit & (fetch_queue == 4'(queue));
 
     always_ff @(posedge clock) begin
-      if (!reset_n) begin
+      if (!reset_retimed_n) begin
         queue_remaining[queue] <= 3'd0;
       end else if (read_here) begin
         queue_remaining[queue] <= head ? (length - 3'd1) : (remaining - 3'd1);
@@ -105,7 +110,7 @@ module load_port (
 
     clock_gate u_source_clock_gate (
       .clock       (clock),
-      .enable      ((read_here & head) | ~reset_n),
+      .enable      ((read_here & head) | ~reset_retimed_n),
       .test_enable (test_enable),
       .gated_clock (source_clock)
     );
@@ -126,7 +131,7 @@ module load_port (
 
   // response register, three cycles after the transfer
   always_ff @(posedge clock) begin
-    if (!reset_n) begin
+    if (!reset_retimed_n) begin
       load_data_valid <= 1'b0;
       load_data_empty <= 1'b0;
       load_data_head <= 1'b0;
@@ -144,13 +149,13 @@ module load_port (
   // reset fetch_valid still holds the load that will get no response.
   clock_gate u_data_clock_gate (
     .clock       (clock),
-    .enable      (fetch_valid | load_data_valid | ~reset_n),
+    .enable      (fetch_valid | load_data_valid | ~reset_retimed_n),
     .test_enable (test_enable),
     .gated_clock (data_clock)
   );
 
   always_ff @(posedge data_clock) begin
-    load_data <= {128{flit & reset_n}} & read_data;
+    load_data <= {128{flit & reset_retimed_n}} & read_data;
   end
 
   // every load in flight keeps one entry of the credit queue

@@ -260,6 +260,7 @@ module receive_path (
   load_port u_load_port (
     .clock           (clk_core),
     .reset_n         (core_reset_n),
+    .reset_retimed_n (core_reset_retimed_n),
     .core_busy       (core_busy),
     .test_enable     (scan_en),
     .load_valid      (load_valid),
