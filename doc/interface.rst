@@ -594,8 +594,9 @@ takes place. The effect of every reset on traffic is given in the specification,
      - 0
      - as in normal operation
      - as in normal operation
-   * - ``load_data_valid``
-     - 0, and a load whose response was still due gets none
+   * - ``load_data_valid``, ``load_data_empty``, ``load_data_head``, ``load_data_tail``, ``load_data``
+     - as in normal operation up to the first CLK_CORE edge after the assertion, then 0, and a load whose
+       response was due later gets none
      - as in normal operation
      - as in normal operation
    * - ``flit_out_valid``
@@ -641,12 +642,15 @@ takes place. The effect of every reset on traffic is given in the specification,
 
 A transfer in the first cycle in which a ready bit is 1 after a reset is served normally.
 
-The load response register and the flit port register take the copy of their reset that asserts at once, and a pin
-that falls within the setup time of an edge can reach some of their flops at that edge and the others at the next.
-A load response due at the first CLK_CORE edge after ``rst_core_n`` asserts can then appear with
-``load_data_valid`` at 1 and the other response outputs partly cleared, so a core must not use a response given in
-that cycle. In the same way ``flit_out_valid`` can be 1 for the first CLK_NET cycle after ``rst_net_n`` asserts with
-part of the flit cleared, which the router does not take because it is reset with the link.
+A reset pin can fall at any point of a cycle, so for a pin that falls within the setup time of an edge, the first
+edge after the assertion can be that edge or the next. The load response register takes its reset from a single
+flop clocked by CLK_CORE, so all its bits take the assertion at one edge and every response is either given whole,
+with its flit and marks, or not at all. The ready outputs take the copy that asserts at once and can each fall one
+edge apart. The flit port register also takes the copy of ``rst_net_n`` that asserts at once, so ``flit_out_valid``
+can be 1 in the first CLK_NET cycle after the assertion with part of the flit cleared. The router does not take
+that flit, because its side of the link is reset with ``rst_net_n`` (integration notes, section Clocks and
+resets). The APB outputs can be split in the same way under ``presetn``, and the APB bridge that reads them is
+reset by the same pin.
 
 After ``rst_core_n`` asserts, ``flit_out`` is loaded as in normal operation at the first CLK_NET edge. After that it
 may show for one cycle a flit that was already in a pending register, and from then on it shows only abort tails,
