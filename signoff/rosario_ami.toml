@@ -46,7 +46,7 @@ model = ["rtl/macros/fakeram7_256x32.sv"]
 scheme = "reset"
 from = ["rst_core_n", "rst_net_n", "presetn"]
 modes = ["func"]
-reason = "asynchronous reset pins, asserted at once and released through the two flops of reset_sync in each domain that uses them, whose third flop retimes that output in the same clock for logic that keeps state through the reset"
+reason = "asynchronous reset pins, asserted at once and released through the two flops of reset_sync in each domain that uses them, whose third flop retimes that output in the same clock for logic that keeps state through the reset and for output registers whose bits must take the reset at one edge"
 
 [[crossing]]
 scheme = "reset"
