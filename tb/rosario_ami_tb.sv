@@ -247,9 +247,18 @@ module rosario_ami_tb;
 
   property held_off_in_core_reset;
     @(posedge clk_core) disable iff (!checks_on)
-      core_low_edges >= 2 |-> store_ready == 16'h0 && !load_ready && !load_data_valid;
+      core_low_edges >= 2 |-> store_ready == 16'h0 && !load_ready;
   endproperty
-  assert property (held_off_in_core_reset) else fail("store or load port active in rst_core_n");
+  assert property (held_off_in_core_reset) else fail("store or load port ready in rst_core_n");
+
+  // A pin that falls on an edge is counted from that edge, while the design can take it at the next edge
+  // and load one more response there. That response is sampled here with core_low_edges at 2, so the
+  // outputs must be 0 from a count of 3.
+  property responses_cleared_in_core_reset;
+    @(posedge clk_core) disable iff (!checks_on)
+      core_low_edges >= 3 |-> !load_data_valid && !load_data_empty && !load_data_head && !load_data_tail && load_data == '0;
+  endproperty
+  assert property (responses_cleared_in_core_reset) else fail("a load response shown in rst_core_n");
 
   property load_answered_in_three;
     @(posedge clk_core) disable iff (!checks_on || !rst_core_n || core_high_edges < 4)
