@@ -107,6 +107,7 @@
   int load_nonempty_count;
   int load_nonempty_queue [16];
   int load_count;
+  int reset_responses;
 
   // the number of queues that still expect a flit the case relies on
   function automatic int rx_waiting();
@@ -194,10 +195,12 @@
   int load_script [$];
   bit pipe_valid [3];
   bit pipe_check [3];
+  bit pipe_optional [3];
   bit pipe_arrival [3];
   int pipe_queue [3];
   int inflight [16];
   int inflight_arrival;
+  bit rx_cut_pending;
   realtime last_load_time;
 
   function automatic bit rx_pending(int queue);
@@ -259,9 +262,12 @@
         inflight[pipe_queue[2]]--;
         if (pipe_arrival[2] && inflight_arrival > 0) inflight_arrival--;
         if (!load_data_valid) begin
-          if (pipe_check[2]) fail($sformatf("no response three cycles after the load of queue %0d", pipe_queue[2]));
-        end else if (pipe_check[2]) begin
+          if (pipe_check[2] && !pipe_optional[2]) fail($sformatf("no response three cycles after the load of queue %0d", pipe_queue[2]));
+        end else if (!pipe_check[2]) begin
+          fail($sformatf("a response to a load of queue %0d transferred after rst_core_n asserted", pipe_queue[2]));
+        end else begin
           if ($isunknown({load_data_empty, load_data_head, load_data_tail})) fail("load response flags are unknown");
+          if (pipe_optional[2]) reset_responses++;
           load_response(pipe_queue[2], load_data_empty, load_data_head, load_data_tail, load_data);
           if (!load_data_empty) remove_arrival(pipe_queue[2]);
           if (!load_data_empty && visible_armed && pipe_queue[2] == visible_queue) begin
@@ -276,15 +282,29 @@
     end
     pipe_valid[2] = pipe_valid[1];
     pipe_check[2] = pipe_check[1];
+    pipe_optional[2] = pipe_optional[1];
     pipe_arrival[2] = pipe_arrival[1];
     pipe_queue[2] = pipe_queue[1];
     pipe_valid[1] = pipe_valid[0];
     pipe_check[1] = pipe_check[0];
+    pipe_optional[1] = pipe_optional[0];
     pipe_arrival[1] = pipe_arrival[0];
     pipe_queue[1] = pipe_queue[0];
     pipe_valid[0] = 1'b0;
     pipe_check[0] = 1'b0;
+    pipe_optional[0] = 1'b0;
     pipe_arrival[0] = 1'b0;
+
+    // a message half read is lost with its queue once the loads from before the reset are answered
+    if (rx_cut_pending && !pipe_check[1] && !pipe_check[2]) begin
+      rx_cut_pending = 1'b0;
+      for (int q = 0; q < 16; q++) begin
+        if (rx_open[q]) begin
+          rx_open[q] = 1'b0;
+          rx_skip_message(q);
+        end
+      end
+    end
 
     timed = 1'b0;
     if (timed_load_armed && $realtime - SAMPLE > timed_load_edge - 0.001) begin
@@ -335,8 +355,8 @@
   function automatic void credit_earned(logic [9:0] node, logic vc);
     int key;
     key = {vc, node};
-    // a credit that enters the return path while the network side is in reset may be lost with it
-    if (!rst_net_n || net_high_edges_core < 8) begin
+    // a credit that enters the return path while either side is in reset may be lost with it
+    if (!rst_net_n || net_high_edges_core < 8 || !rst_core_n) begin
       credit_optional[key]++;
       return;
     end

@@ -96,18 +96,13 @@
     walk_done = 1'b0;
     tx_uncertain(1'b1);
     rx_uncertain();
-    for (int q = 0; q < 16; q++) begin
-      // a message half read is lost with its queue
-      if (rx_open[q]) begin
-        rx_open[q] = 1'b0;
-        rx_skip_message(q);
-      end
-    end
     credits_uncertain();
+    // a load in flight gets its whole response or none
     for (int k = 0; k < 3; k++) begin
-      pipe_check[k] = 1'b0;
+      pipe_optional[k] = 1'b1;
       pipe_arrival[k] = 1'b0;
     end
+    rx_cut_pending = 1'b1;
     rx_arrival.delete();
     inflight_arrival = 0;
     return_key.delete();

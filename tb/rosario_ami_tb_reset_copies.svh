@@ -3,6 +3,8 @@
 // A port whose copy asserts at a clock edge does not belong here, and a new asynchronous copy must be added.
 // Every reset_sync whose retimed output has loads, with one port that takes that output.
 // RETIMED_COPY(name, reset_sync instance, port, clock, pins of the instance's input)
+// Every group of flops that can take a copy that asserts at once one edge after the rest of its register.
+// SPLIT_REGISTER(name, width, flops, their loads out of reset, source at the top, clock, pins)
 
 // CLK_CORE, transmit path
 `RESET_COPY(store_intake, dut.u_transmit.u_store_intake.reset_n, dut.core_reset_n, clk_core, 1)
@@ -47,3 +49,11 @@
 `RETIMED_COPY(net_reset, dut.u_net_reset_sync, dut.net_reset_retimed_n, clk_net, 2)
 `RETIMED_COPY(core_reset_net, dut.u_core_reset_net_sync, dut.u_network.u_net_transmit.core_reset_net_retimed_n, clk_net, 1)
 `RETIMED_COPY(apb_reset, dut.u_apb_reset_sync, dut.u_registers.apb_reset_retimed_n, pclk, 4)
+
+// split registers; the load response marks after its data term, the read and fetch stages not split
+`SPLIT_REGISTER(load_response_marks, 4,
+    {dut.u_receive.u_load_port.load_data_valid, dut.u_receive.u_load_port.load_data_empty,
+     dut.u_receive.u_load_port.load_data_head, dut.u_receive.u_load_port.load_data_tail},
+    {dut.u_receive.u_load_port.fetch_valid, dut.u_receive.u_load_port.fetch_valid & dut.u_receive.u_load_port.fetch_empty,
+     dut.u_receive.u_load_port.head, dut.u_receive.u_load_port.tail},
+    dut.core_reset_n, clk_core, 1)

@@ -6,8 +6,11 @@
   // the first edge or the next, so one can assert one edge after the other. The retimed flops of the
   // pins that fell draw together for each clock, every combination equally likely except all of them
   // late, which would only move the whole reset by an edge. A late retimed flop is forced to 1 until
-  // just after the second edge of its clock. The forces reach inside the design, so the model is built
-  // only with RESET_SPLIT, which tb/run.sh defines and the sign-off build does not.
+  // just after the second edge of its clock. A listed group of flops of one register draws in the same
+  // way whether it takes the pin at the first edge with the rest of the register or one edge later, and
+  // a late group loads at the first edge what it would load out of reset. The forces reach inside the
+  // design, so the model is built only with RESET_SPLIT, which tb/run.sh defines and the sign-off build
+  // does not.
 
   localparam realtime LAG_SETTLE = 0.001;
   localparam realtime LAG_RELEASE = 0.01;
@@ -19,6 +22,9 @@
   int reset_lag_late;
   int retimed_copies;
   int retimed_late;
+  int split_registers;
+  int split_late;
+  int split_held;
   int lag_probe_cycles;
 
   initial begin
@@ -62,13 +68,16 @@
       end \
     end
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS)
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
 
   // A late retimed flop is released from its force after the second edge, when its own value is 0 too.
   // At the first edge every drawn flop and the port that it reaches must show its draw.
   `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS)
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
     bit retimed_``NAME``_high; \
     bit retimed_``NAME``_armed; \
@@ -98,6 +107,39 @@
       end \
     end
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
+  `undef RETIMED_COPY
+  `undef RESET_COPY
+
+  // A late group reads its loads at the edge before the design's flops update, and is released at the
+  // falling edge after. A released register keeps its forced value until its next assignment, so a
+  // release after the second edge would hold the value for one more cycle.
+  `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS) \
+    logic [WIDTH-1:0] split_``NAME``_value; \
+    bit split_``NAME``_high; \
+    bit split_``NAME``_armed; \
+    bit split_``NAME``_late; \
+    always @(posedge CLOCK) begin \
+      if (split_``NAME``_armed) begin \
+        split_``NAME``_armed = 1'b0; \
+        if (split_``NAME``_late) begin \
+          split_``NAME``_value = LOADS; \
+          force FLOPS = split_``NAME``_value; \
+          if (split_``NAME``_value != '0) split_held++; \
+          if (reset_lag_verbose) $display(`"%0.3f ns: split register NAME loads %b at the first edge`", $realtime, split_``NAME``_value); \
+          #(LAG_SETTLE); \
+          if (FLOPS !== split_``NAME``_value) fail(`"the force on split register NAME does not hold`"); \
+          @(negedge CLOCK); \
+          release FLOPS; \
+          #(LAG_SETTLE); \
+          if (FLOPS !== split_``NAME``_value) fail(`"split register NAME lost its value at the release`"); \
+        end \
+      end \
+    end
+  `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
 
@@ -109,9 +151,12 @@
     if (!reset_lag_on) return;
   `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS) \
     lag_``NAME``_high = (mask & 3'(PINS)) != 3'd0 && !lag_``NAME``_forced && PORT === 1'b1;
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS) \
+    split_``NAME``_high = (mask & 3'(PINS)) != 3'd0 && !split_``NAME``_armed && (SOURCE) === 1'b1;
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
     retimed_``NAME``_high = (mask & 3'(PINS)) != 3'd0 && !retimed_``NAME``_armed && SYNC.reset_n_retimed === 1'b1;
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
   endfunction
@@ -136,13 +181,27 @@
       end \
     end
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS) \
+    if (split_``NAME``_high) begin \
+      if ((SOURCE) !== 1'b0) begin \
+        fail(`"the source of split register NAME did not assert at once`"); \
+      end else begin \
+        split_``NAME``_late = 1'($urandom % 2); \
+        split_``NAME``_armed = 1'b1; \
+        split_registers++; \
+        if (split_``NAME``_late) split_late++; \
+        if (reset_lag_verbose) $display(`"%0.3f ns: split register NAME %s`", $realtime, split_``NAME``_late ? "one edge late" : "at once"); \
+      end \
+    end
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
 
     // retimed flops in groups by clock, each flop's draw one bit of its group's
     retimed_group_size.delete();
   `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS)
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
     if (retimed_``NAME``_high) begin \
       if (SYNC.reset_n_retimed !== 1'b1) begin \
@@ -155,10 +214,12 @@
       end \
     end
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
     foreach (retimed_group_size[clock]) retimed_group_late[clock] = int'($urandom % ((1 << retimed_group_size[clock]) - 1));
   `define RESET_COPY(NAME, PORT, SOURCE, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS)
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS) \
     if (retimed_``NAME``_high) begin \
       retimed_``NAME``_late = 1'((retimed_group_late[`"CLOCK`"] >> retimed_``NAME``_place) & 1); \
@@ -173,6 +234,7 @@
       if (reset_lag_verbose && !retimed_``NAME``_late) $display(`"%0.3f ns: retimed copy NAME at the first edge`", $realtime); \
     end
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
     #(LAG_SETTLE);
@@ -182,7 +244,9 @@
       if (PORT !== lag_``NAME``_late) fail(`"the force on reset copy NAME does not hold`"); \
     end
   `define RETIMED_COPY(NAME, SYNC, LOAD, CLOCK, PINS)
+  `define SPLIT_REGISTER(NAME, WIDTH, FLOPS, LOADS, SOURCE, CLOCK, PINS)
   `include "rosario_ami_tb_reset_copies.svh"
+  `undef SPLIT_REGISTER
   `undef RETIMED_COPY
   `undef RESET_COPY
   endtask

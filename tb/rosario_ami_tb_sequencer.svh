@@ -280,6 +280,8 @@
     core_release_pending = 1'b0;
     net_release_pending = 1'b0;
     apb_release_pending = 1'b0;
+    rx_cut_pending = 1'b0;
+    reset_responses = 0;
     store_pick = 0;
     store_rate = 0;
     header_store_count = 0;
@@ -364,6 +366,7 @@
     for (int k = 0; k < 3; k++) begin
       pipe_valid[k] = 1'b0;
       pipe_check[k] = 1'b0;
+      pipe_optional[k] = 1'b0;
       pipe_arrival[k] = 1'b0;
       pipe_queue[k] = 0;
     end
@@ -415,6 +418,7 @@
     early_deadline.delete();
     rx_arrival.delete();
     inflight_arrival = 0;
+    rx_cut_pending = 1'b0;
     ready_low_mask = '0;
     ready_high_mask = '0;
     probe_armed = 1'b0;
@@ -422,13 +426,13 @@
   endfunction
 
   task automatic finish_run();
-    $display("summary: %0d stores, %0d flits out (%0d aborts), %0d flits in, %0d loads, %0d credits in, %0d credits out, %0d APB accesses (%0d refused while busy)",
-             header_store_count, flit_count[0] + flit_count[1], abort_count[0] + abort_count[1], flit_in_count, load_count,
+    $display("summary: %0d stores, %0d flits out (%0d aborts), %0d flits in, %0d loads (%0d answered after rst_core_n asserted), %0d credits in, %0d credits out, %0d APB accesses (%0d refused while busy)",
+             header_store_count, flit_count[0] + flit_count[1], abort_count[0] + abort_count[1], flit_in_count, load_count, reset_responses,
              credit_in_count, credit_out_count, apb_count, apb_busy_errors);
     if (cut_reads != 0) $display("%0d table writes cut by presetn: %0d carried out, %0d not", cut_reads, cut_written, cut_reads - cut_written);
     if (latency_probes != 0) $display("worst launch latency %0.3f ns over %0d probes", latency_worst, latency_probes);
-    if (reset_lag_on) $display("reset model: %0d reset copies forced, %0d of them one edge late; %0d retimed copies drawn beside another of their pin and clock, %0d of them one edge late",
-                               reset_lag_copies, reset_lag_late, retimed_copies, retimed_late);
+    if (reset_lag_on) $display("reset model: %0d reset copies forced, %0d of them one edge late; %0d retimed copies drawn beside another of their pin and clock, %0d of them one edge late; %0d split registers drawn, %0d of them one edge late, %0d of those loading a value other than 0",
+                               reset_lag_copies, reset_lag_late, retimed_copies, retimed_late, split_registers, split_late, split_held);
     $display("FIGURE cycles %0d", scan_clock_on ? scan_cycles : core_cycle);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL (%0d errors)", errors);

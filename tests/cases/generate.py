@@ -1487,11 +1487,12 @@ def reset_sweep(steps_tx=22, steps_rx=18, step_tx_ps=650, step_rx_ps=560, steps_
     return case
 
 
-def reset_split(net_resets=20, core_resets=2, apb_resets=8):
+def reset_split(net_resets=20, core_resets=2, apb_resets=8, load_resets=48):
     """Each reset alone in mid-traffic at random points of the cycle, for the reset synchronizer model.
 
     Phase 1 probes the model, and phases 2 to 4 take rst_net_n, rst_core_n and presetn, each from a core reset.
     Phase 5 takes rst_core_n with one flit waiting in a pending register and a message open on the other VC.
+    Phase 6 takes rst_core_n while a core loads a queue of five-flit messages in every cycle.
     """
     case = Case("reset_split", 11)
     pick = random.Random(11)
@@ -1580,6 +1581,27 @@ def reset_split(net_resets=20, core_resets=2, apb_resets=8):
         case.message((number + 3) % 8, slot_of((number + 3) % 8, 1, number), 0x340 + number, 5)
         case.reset_after_flits_out(RESET_CORE, 1 + number % 4, offset)
         case.set(FLIT_OUT_READY0, READY_ALWAYS)
+        case.idle()
+
+    # rst_core_n with loads in flight, the queue filled before its loads start so that they run back to back
+    case.phase(6)
+    case.reset(RESET_CORE)
+    case.idle()
+    step += 1
+    case.note(step)
+    for number in range(load_resets):
+        core = number % 8
+        vc = number // 8 % 2
+        case.set(POLL, POLL_OFF)
+        case.map_handler(core, core)
+        for _ in range(6):
+            case.incoming(vc, core, 5)
+        case.sync(stores=False, flits=True)
+        case.wait(48)
+        case.set(POLL_MASK, 1 << (core * 2 + vc))
+        case.set(POLL, POLL_PENDING)
+        case.wait(4)
+        case.reset(RESET_CORE, TRIGGER_LOAD, pick.randrange(0, 20_000))
         case.idle()
     return case
 
