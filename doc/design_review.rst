@@ -438,10 +438,12 @@ every cycle, in cycle-level simulations of the units. The cases that held are li
      - ``load_data_valid`` takes ``rst_core_n`` at once, and a response that escapes the first edge can leave with
        part of its data cleared by the new reset term of the data register.
      - minor
-     - None in the RTL. Moving the response registers to the retimed copy made run ``reset_sweep`` fail, since it
-       drives the pin on a clock edge and holds the port off from that edge. The interface specification, section
-       Reset behaviour at the ports, states that such a response may carry a partly cleared flit.
-     - None.
+     - The load pipeline and its response register take the retimed copy of ``rst_core_n`` (README, section on
+       RTL freeze), so every response is whole or absent, and ``reset_sweep`` holds the response outputs to 0
+       from the third edge that it counts in the reset, one later than the ready outputs, because it drives the
+       pin on a clock edge.
+     - Run ``reset_split``, phase 6, whose model lets the four marks take the reset one edge after ``load_data``
+       (with the earlier load port, a head flit was answered with its marks and a cleared flit).
    * - V6
      - Messages become visible in arrival order only within each queue, not on the whole VC as the specification
        said.
@@ -460,3 +462,56 @@ cycles), the last entry kept for VC0 without starving VC1, a load reading one ba
 load never reads a word still in the write buffer, a reset with entries parked, a grant and a transmit FIFO write in
 the extra cycle of ``rst_net_n``, the abort tail owed under ``rst_core_n`` in every order of its two copies, a table
 access at the edge of ``presetn`` at the nominal clocks, and the minimum reset lengths with the extra flop.
+
+The eighth change, which puts the load pipeline and its response register on the retimed copy, was handed with the
+specification to one reviewer who had no part in it. The reviewer worked ``rst_core_n`` at every phase of a cycle
+with one load in every cycle, each copy drawn at the first edge or the next and the receive buffer's and the credit
+return queue's flops split among themselves, in cycle-level simulations of ``receive_path`` with the credit-out
+FIFO (5,100 resets), and then the other output registers whose bits must agree.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - W1
+     - ``presetn`` falls 20 ps before the PCLK edge that ends the setup phase of an ``IDENTIFIER`` read. The
+       ``pready`` flop takes the reset one edge after the ``prdata`` flops, so the access phase ends with
+       ``pready`` 1 and ``prdata`` 0. A write to a read-only register can end without ``pslverr`` in the same way.
+     - moderate
+     - None in the RTL. The integration notes require the APB master to be reset by ``presetn``, as the APB reset
+       is, and the interface specification gives the split.
+     - None, the documents only.
+   * - W2
+     - ``rst_net_n`` falls within the setup time of a CLK_NET edge while a head is shown. ``flit_out_valid``
+       and the head mark are kept for one cycle while part of the flit is cleared, and a router that took its
+       link reset one edge late would route the damaged head.
+     - minor
+     - None in the RTL. The integration notes, section Router requirements, require that the router take no flit
+       after ``rst_net_n`` falls.
+     - This revision of the integration notes.
+   * - W3
+     - ``rst_net_n`` falls within the setup time of a CLK_CORE edge. The credit return queue's read pointer takes
+       the reset at that edge and its count one edge later, while the credit-out FIFO's write end, on the retimed
+       copy, is still ready, so the FIFO takes at the second edge an entry already returned. ``CREDIT_RETURNED``
+       counts two credits where the specification gave one. The entry never reaches ``credit_out``, because the
+       FIFO's network end is cleared first.
+     - minor
+     - None in the RTL (the change was limited to the load port). The specification, section Effect of each
+       reset, and the integration notes, section Known limits, give the extra count. Putting the queue's pointers,
+       count and push gate on the retimed crossing copy would remove it.
+     - None.
+
+The cases that held: every response given whole or not at all, at the first edge after the assertion or, with the
+retimed flop one edge late, at the next, and none later, with the receive buffer split in any way; no credit pushed
+twice and the reservation kept with ``credit_out`` throttled; no load taken while the pipeline or the buffer is in
+reset apart from the one that a late ``load_ready`` flop admits, which gets no response; ``rst_net_n`` alone, which
+reaches the load port only through the free places of the credit return queue, and ``presetn`` alone, which does not
+reach it; no response
+output unknown after a reset of the minimum length; ``store_ready``, ``credit_out``, ``flit_out`` under
+``rst_core_n`` and ``flit_in_ready`` and ``credit_in_ready``, whose splits lose only transfers that the interface
+specification already gives as lost.

@@ -67,8 +67,10 @@ the block. They may be asserted in any order and may overlap.
        side of the link must be reset with it.
    * - ``presetn``
      - 60 ns
-     - ``NODE_ID`` reads 0 and ``CREDIT_INIT`` 8 until software writes them again. An access started during the
-       reset is answered once the reset has been released.
+     - ``NODE_ID`` reads 0 and ``CREDIT_INIT`` 8 until software writes them again. The APB master must be reset
+       by the same pin, as the APB reset is, because an access phase in the first PCLK cycle after the pin falls
+       can end with a partly cleared response. An access that the master sets up after its own release is
+       answered once the block's register file has left reset.
 
 A reset asserted alone clears its own domain and both sides of every crossing that touches it. The specification,
 section Effect of each reset, gives the full lists.
@@ -164,6 +166,8 @@ The credit protocol relies on three properties of the router and network:
 * A message is kept whole on a VC at one output, from its head to its tail.
 * A message is freed when the source side of its link is reset, and ``rst_net_n`` resets the router's side of this
   block's link with it.
+* The router's side of the link takes no flit at any CLK_NET edge after ``rst_net_n`` falls, because the flit shown
+  in the first cycle after the assertion can be partly cleared.
 
 Pins and layers
 ===============
@@ -497,6 +501,9 @@ Known limits
   load transferred then gets no response.
 * A network reset departs from the credit rule of the receive side, as given in the section Recovery after a network
   reset, so software must re-initialize the counters.
+* Under ``rst_net_n``, ``CREDIT_RETURNED`` can count one credit that had already been returned, when the credit
+  return queue takes the pin one edge before the credit-out FIFO (specification, section Effect of each reset). No
+  credit leaves the block twice.
 * When both VCs have a flit, ``flit_out`` alternates between them in every cycle, whether or not the flit shown was
   taken. A VC that the router refuses for a long time therefore costs the other VC about half of its rate (0.498
   flits per CLK_NET cycle measured on VC1 by the ``link`` run while VC0 was refused). The same rule is allowed on

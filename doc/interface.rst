@@ -602,11 +602,11 @@ takes place. The effect of every reset on traffic is given in the specification,
    * - ``flit_out_valid``
      - as in normal operation up to the first CLK_NET edge after the assertion, then 1 for one cycle for a flit
        already in a pending register, then only for abort tails
-     - 0
+     - 0 from the first CLK_NET edge after the assertion, a flit being shown possibly kept for one more cycle
      - as in normal operation
    * - ``flit_out_data``
      - as in normal operation
-     - 0
+     - 0 from the first CLK_NET edge after the assertion, some bits possibly kept for one more cycle
      - as in normal operation
    * - ``flit_in_ready``, ``credit_in_ready``
      - 0 within one CLK_NET cycle of the assertion
@@ -619,7 +619,7 @@ takes place. The effect of every reset on traffic is given in the specification,
    * - ``pready``, ``pslverr``, ``prdata``
      - as in normal operation, H accesses fail
      - as in normal operation
-     - 0
+     - 0 from the first PCLK edge after the assertion, some bits possibly kept for one more cycle
 
 .. list-table:: Release
    :header-rows: 1
@@ -646,11 +646,13 @@ A reset pin can fall at any point of a cycle, so for a pin that falls within the
 edge after the assertion can be that edge or the next. The load response register takes its reset from a single
 flop clocked by CLK_CORE, so all its bits take the assertion at one edge and every response is either given whole,
 with its flit and marks, or not at all. The ready outputs take the copy that asserts at once and can each fall one
-edge apart. The flit port register also takes the copy of ``rst_net_n`` that asserts at once, so ``flit_out_valid``
-can be 1 in the first CLK_NET cycle after the assertion with part of the flit cleared. The router does not take
-that flit, because its side of the link is reset with ``rst_net_n`` (integration notes, section Clocks and
-resets). The APB outputs can be split in the same way under ``presetn``, and the APB bridge that reads them is
-reset by the same pin.
+edge apart. The flit port register takes the copy of ``rst_net_n`` that asserts at once, so ``flit_out_valid``
+can be 1 in the first CLK_NET cycle after the assertion with part of the flit cleared. The router takes no flit
+from the link once ``rst_net_n`` has fallen (integration notes, section Router requirements), so that flit is never
+taken. The APB outputs take the copy of ``presetn`` that asserts at once in the same way, so an access phase in the
+first PCLK cycle after the assertion can end with ``pready`` at 1 and ``prdata`` or ``pslverr`` partly cleared. The
+APB master is reset by ``presetn`` as well (integration notes, section Clocks and resets) and takes no response
+after the pin has fallen.
 
 After ``rst_core_n`` asserts, ``flit_out`` is loaded as in normal operation at the first CLK_NET edge. After that it
 may show for one cycle a flit that was already in a pending register, and from then on it shows only abort tails,

@@ -31,8 +31,9 @@ views carry a 10% derate and are estimates. Departures from the specification's 
 weaknesses are listed in the integration notes, section Known limits.
 
 RTL freeze: the RTL in rtl/ is frozen at commit 1e12709. A later RTL change needs a reason from a report, a review
-or a failing test, and is listed here with it. Seven changes were made after freeze, four on a defect report and
-three on the design review of those four (design review, section Changes after RTL freeze):
+or a failing test, and is listed here with it. Eight changes were made after freeze, four on a defect report, three
+on the design review of those four and one on a second defect report (design review, section Changes after RTL
+freeze):
 
 | change | commit | reason | test |
 |---|---|---|---|
@@ -43,6 +44,7 @@ three on the design review of those four (design review, section Changes after R
 | the APB request hold also takes `CREDIT_NODE` and `HANDLER_INDEX`, has no reset and stops loading once `presetn` asserts | 487fc11 | review: with CLK_CORE slower than PCLK/3, a table access started by the core half at its first edge after `presetn` took cleared fields, and every later H access hung | run `apb`, step 10 |
 | the crossing resets are the AND of the synchronized copies of each pin, and their own synchronizers are gone | 9084642 | review: two retimed copies of one pin in one clock could assert one edge apart | run `reset_split`, phase 5 (reset model built by `tb/run.sh`) |
 | the core ends of the receive FIFOs take the retimed crossing reset | a8c9624 | review: `rx_flit_valid` could fall inside a cycle and reach the handler table's enable and address | run `reset_split` (assertion `no_flit_in_reset`) |
+| the load pipeline and its response register take the retimed copy of `rst_core_n` | f778af3 | the response register took the copy that asserts at once, so a pin that fell within the setup time of an edge could reset some of its flops at that edge and the rest at the next, and `load_data_valid` could be 1 with the flit or the marks cleared | run `reset_split`, phase 6 (reset model built by `tb/run.sh`), which fails on the earlier load port |
 
 The changes were laid out in a new run of the whole flow (run signoff-7), not as an ECO on the database of release
 1.0, so no ECO script or metal patch belongs to them.
