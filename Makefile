@@ -153,12 +153,15 @@ define trim
 	TRIM_ROUND=$(1) FLOW_CORNERS="SS TT FF" ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_trim.tcl 2>&1 | tee $(LOGS)/6_trim$(1).log
 endef
 
-# endpoints under the trim's margins and SRAM clocks with less than its room in their offset windows,
-# in the six sessions of plan $(1), or a failure where a session gave no figure
-trim_under = $$({ sed -n 's/^trim margins .*: \([0-9]*\) hold endpoints under .*, \([0-9]*\) setup endpoints under .*/\1 \2/p' \
-  $(LOGS)/6_$(1)_*.log; sed -n 's/^trim SRAM clocks .*: \([0-9]*\) under .* of room .*/\1 0/p' $(LOGS)/6_$(1)_*.log; } | \
-  awk '{ sum += $$1 + $$2 } END { if (NR != 12) exit 1; print sum }') || \
-  { echo "trim: the sessions of $(1) did not all report the margins and SRAM clocks" >&2; exit 1; }
+# endpoints under the trim's margins in the six sessions of plan $(1), and SRAM clocks with less than
+# the trim's 5 ps of room (flow/trim_plan.tcl) on the early side of their offset windows at SS or FF,
+# or a failure where a session or an offset file gave no figure. A clock short of room on its late
+# side is left out, because the round can only delay a macro's clock, so it could not move it.
+trim_under = $$({ sed -n 's/^trim margins .*: \([0-9]*\) hold endpoints under .*, \([0-9]*\) setup endpoints under .*/session \1 \2/p' \
+  $(LOGS)/6_$(1)_*.log; sed -n 's/^trim SRAM clocks .*: [0-9]* under .* of room .*/session 0 0/p' $(LOGS)/6_$(1)_*.log; \
+  for corner in SS FF; do awk -v corner=$$corner '{ print corner, ($$5 - $$3 < 5), 0 }' $(FLOW_BUILD)/$(1)_sram_$$corner.txt; done; } | \
+  awk '{ count[$$1]++; sum += $$2 + $$3 } END { if (count["session"] != 12 || count["SS"] == 0 || count["SS"] != count["FF"]) exit 1; print sum }') || \
+  { echo "trim: the sessions of $(1) did not all report the margins and SRAM clocks, or its SRAM offset files are missing" >&2; exit 1; }
 
 # The trim runs in rounds, at most three, each on the database that the round before left, and
 # round 1 on the ECO's. A round runs only where its plans, made on that database in the six
