@@ -270,6 +270,16 @@ them, so a dash means that stage was not reached.
      - \-
      - \-
      - \-
+   * - signoff-8
+     - the eighth change after freeze: clean clone of f778af3 at 12 threads, one trim round (decided at 7b7dfa3),
+       sign-off on the final database: SIGNOFF FAIL on slew (one net, 367.2 ps at FF) and one shift hold at FF
+     - +17.2 ps (sign-off, final)
+     - 0.0 ns
+     - not recorded
+     - -2.4 ps (shift, FF, sign-off)
+     - 0 at global route
+     - 0 router violations, 0 DRC violations
+     - 10,934.9 um2
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF

@@ -22,6 +22,13 @@ release-1.1). Both give **SIGNOFF PASS** for rosario_ami. The project's own chec
 report, Vt mix, hold-repair area, scan shift and four-state reset simulations, the read-back of the views and
 `make formal`) except utilization, 50.62% against 52 +- 1%, which stands in signoff/pending.
 
+The eighth change after freeze (below) was laid out in a new run of the whole flow, run signoff-8, from a clean
+clone of commit f778af3 whose trim decision was taken at 7b7dfa3. Its sign-off run gives **SIGNOFF FAIL** on two
+checks, which stand in signoff/pending: the slew of the 31 loads of one net of the network reset's fanout (367.2 ps
+at FF against 320 ps) and the hold of the path from `scan_in[1]` to the head of its chain in `shift` at FF
+(-2.4 ps). Every other check of that run passes. The RTL of main is therefore not signed off. Release 1.1 is the
+last signed-off release, and the table of targets below gives its figures.
+
 The flow builds the clock trees by the structure that the specification plans (sections Tree plan and Delay and
 skew budget): a binary CLK_CORE trunk to eight taps, branch, group, gate and leaf levels, clock gates copied for
 each part of their registers, PCLK and CLK_NET built the same way, and the SRAMs on branch buffers of their own.
@@ -46,8 +53,8 @@ freeze):
 | the core ends of the receive FIFOs take the retimed crossing reset | a8c9624 | review: `rx_flit_valid` could fall inside a cycle and reach the handler table's enable and address | run `reset_split` (assertion `no_flit_in_reset`) |
 | the load pipeline and its response register take the retimed copy of `rst_core_n` | f778af3 | the response register took the copy that asserts at once, so a pin that fell within the setup time of an edge could reset some of its flops at that edge and the rest at the next, and `load_data_valid` could be 1 with the flit or the marks cleared | run `reset_split`, phase 6 (reset model built by `tb/run.sh`), which fails on the earlier load port |
 
-The changes were laid out in a new run of the whole flow (run signoff-7), not as an ECO on the database of release
-1.0, so no ECO script or metal patch belongs to them.
+The first seven changes were laid out in run signoff-7 and the eighth in run signoff-8, each a new run of the whole
+flow and not an ECO on an earlier database, so no ECO script or metal patch belongs to them.
 
 
 ## Targets and results
