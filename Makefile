@@ -5,7 +5,7 @@ SHELL := /bin/bash
 TOP := rosario_ami
 THREADS ?= 8
 ROUTE_ITERATIONS ?= 12
-FINAL_INPUT := 6_trim
+FINAL_INPUT := 6_fix
 COALESCE_ENTRIES ?= 16
 FLOW_BUILD ?= build/flow
 SOURCES ?= $(sort $(wildcard rtl/cells/*.sv)) $(sort $(wildcard rtl/*.sv))
@@ -27,7 +27,7 @@ TRIM_SCRIPTS = flow/eco_trim.tcl flow/trim_plan.tcl flow/eco_plan.tcl flow/extra
 LOGS := $(FLOW_BUILD)/logs
 COMMON := flow/setup.tcl $(FUNC_SDC)
 
-.PHONY: all synth floorplan pdn place cts route eco trim final gds image tree-image views views-check model bench early \
+.PHONY: all synth floorplan pdn place cts route eco trim fix final gds image tree-image views views-check model bench early \
   check-floorplan check-scripts ci-flow ci ci-function signoff clean FORCE
 
 all: final
@@ -77,6 +77,8 @@ $(STAMPS)/trim3: $(FLOW_BUILD)/reports/6_trim2.txt FORCE
 	$(call stamp,$< $$(ls $(FLOW_BUILD)/6_trim2.odb 2>/dev/null) $(TRIM_SCRIPTS),$(ROUTE_ITERATIONS))
 $(STAMPS)/trim: $(TRIM_REPORTS) FORCE
 	$(call stamp,$(TRIM_REPORTS) $$(ls $(FLOW_BUILD)/6_trim[123].odb 2>/dev/null))
+$(STAMPS)/fix: $(FLOW_BUILD)/6_trim.odb FORCE
+	$(call stamp,$< $(FLOW_BUILD)/reports/6_trim.txt flow/eco_fix.tcl $(COMMON) $(SHIFT_SDC),$(ROUTE_ITERATIONS))
 $(STAMPS)/final: $(FLOW_BUILD)/$(FINAL_INPUT).odb FORCE
 	$(call stamp,$< flow/finish.tcl flow/stream_gds.py $(COMMON),$(FINAL_INPUT))
 $(STAMPS)/image: $(FLOW_BUILD)/4_place.odb FORCE
@@ -220,6 +222,11 @@ $(FLOW_BUILD)/6_trim.odb: $(STAMPS)/trim
 	cp $(FLOW_BUILD)/$$last.odb $@.new; \
 	mv $@.new $@
 
+# the fix reads the parasitics of the database that the trim chose
+$(FLOW_BUILD)/6_fix.odb: $(STAMPS)/fix
+	FIX_INPUT=$$(sed -n 's/^the trim.s database is //p' $(FLOW_BUILD)/reports/6_trim.txt) FLOW_CORNERS="SS TT FF" \
+	  ROUTE_ITERATIONS=$(ROUTE_ITERATIONS) $(OPENROAD) flow/eco_fix.tcl 2>&1 | tee $(LOGS)/6_fix.log
+
 $(FLOW_BUILD)/7_final.odb $(FLOW_BUILD)/7_final.def $(FLOW_BUILD)/$(TOP).gds &: $(STAMPS)/final
 	$(OPENROAD) flow/finish.tcl 2>&1 | tee $(LOGS)/7_final.log
 
@@ -243,6 +250,7 @@ cts: $(FLOW_BUILD)/5_cts.odb
 route: $(FLOW_BUILD)/6_route.odb
 eco: $(FLOW_BUILD)/6_eco.odb
 trim: $(FLOW_BUILD)/6_trim.odb
+fix: $(FLOW_BUILD)/6_fix.odb
 final: $(FLOW_BUILD)/7_final.odb
 gds: $(FLOW_BUILD)/$(TOP).gds
 image: $(FLOW_BUILD)/4_place.png

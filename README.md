@@ -95,7 +95,7 @@ the ASAP7 platform of OpenROAD-flow-scripts in place from `$FLOW_HOME/platforms/
 | `make bench` | all testbench runs in Verilator |
 | `make model` | the two Murphi models of the credit protocol |
 | `make formal` | the SBY proof that the surviving control mutant is equivalent at the ports (also part of `make signoff`) |
-| `make place`, `make cts`, `make route`, `make eco`, `make trim`, `make final`, `make gds`, `make views`, `make tree-image` | the flow stage by stage, into `build/flow`; the clock trees (SLVT) are built by the flow's own script in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner, repairs slew, hold and setup, splits slow clock leaves and routes the block again from its guides; the trim then runs in rounds, at most three, each on the extracted database of the round before while an endpoint is under its margins or an SRAM clock is too early, with less than 5 ps of room on the early side of its offset window, delaying such a clock by buffers in front of its macro buffer, repairing what is left and routing the whole block again from its guides; `make tree-image` draws the CLK_CORE tree of the final database |
+| `make place`, `make cts`, `make route`, `make eco`, `make trim`, `make fix`, `make final`, `make gds`, `make views`, `make tree-image` | the flow stage by stage, into `build/flow`; the clock trees (SLVT) are built by the flow's own script in four steps (tree, skew, SRAM clocks, repair); the ECO on the routed database extracts it, plans hold by mode and corner, repairs slew, hold and setup, splits slow clock leaves and routes the block again from its guides; the trim then runs in rounds, at most three, each on the extracted database of the round before while an endpoint is under its margins or an SRAM clock is too early, with less than 5 ps of room on the early side of its offset window, delaying such a clock by buffers in front of its macro buffer, repairing what is left and routing the whole block again from its guides; the fix stage then buffers loads over 90% of their slew limit on the extracted parasitics, delays each scan chain head by one cell and routes the block again; `make tree-image` draws the CLK_CORE tree of the final database |
 | `make run-figures RUN=name` | the clock tree cells of the final database by clock and role (`scripts/clock_buffers.py`) and the worst setup and hold path of each mode from the sign-off run's timing reports (`scripts/path_excerpts.py`), into `build/flow/clock_buffers.txt` and `build/flow/paths.txt` |
 | `make signoff` | every stage to GDS and the hand-off views, then the full `signoff` run (recorded in runs/signoff.csv), the read-back of every view (`make views-check`) and the project's own checks, with the hold-repair report in `build/flow/hold_repair.txt` |
 
