@@ -41,7 +41,7 @@ clock distribution must drive each clock pin at least as hard as that buffer, so
 upper bounds. A stronger driver shortens them by little: release 1.0's latest CLK_CORE register at SS was 393.7 ps
 with a ``BUFx12f_ASAP7_75t_L`` at the pins, against 408.6 ps with ``BUFx2`` (run signoff-4's database, both
 extracted). The clock tree report gives, beside each clock's insertion, the arrival at the first cell after the pin
-(1.8 ps at SS for CLK_CORE in run signoff-7), so that the chip can take out the driver and the pin's wire.
+(1.8 ps at SS for CLK_CORE in run signoff-9), so that the chip can take out the driver and the pin's wire.
 
 Every functional clock must run while any reset is asserted and for the whole of the init walk. At other times any
 functional clock may stop and start again, and the block continues where it stopped. Rates and figures in cycles
@@ -233,22 +233,22 @@ along the strip. The chip grid must reach every M7 strap from M8. The block hold
 the supply on each rail, measured from its M7 pins, so the drop of the chip grid to those pins is the chip's to
 budget on top of it.
 
-The sign-off power run of run signoff-7 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
+The sign-off power run of run signoff-9 takes the activity of the sustained workload at TT in ``func`` (12.2 us). The
 macros are counted with their Liberty power at that activity plus the power that the specification sets for IR
 analysis, 2 mW for each two-port macro, 4 mW for each 256x128 and 1 mW for the 256x32 (53 mW in all, all active).
 
-.. list-table:: Power and static IR drop (run signoff-7)
+.. list-table:: Power and static IR drop (run signoff-9)
    :header-rows: 1
    :widths: 50 50
 
    * - item
      - value
    * - total power
-     - 161.4 mW (internal 98.5 mW, switching 6.7 mW, leakage 3.3 mW)
+     - 160.1 mW (internal 97.5 mW, switching 6.4 mW, leakage 3.2 mW)
    * - macros
      - 144.3 mW, with the 53 mW set for IR analysis
    * - clock tree, registers, other logic
-     - 10.3 mW, 3.9 mW, 3.0 mW
+     - 9.0 mW, 3.9 mW, 2.9 mW
    * - IR drop on ``VDD``
      - 8.36 mV (1.19%)
    * - IR drop on ``VSS``
@@ -256,45 +256,46 @@ analysis, 2 mW for each two-port macro, 4 mW for each 256x128 and 1 mW for the 2
    * - worst points
      - both at the credit table macro of bank 2, (174.9, 78.8)
 
-The clock trees are SLVT. Their power is 10.3 mW on the structured trees, against 7.9 mW for the builder's tree of release 1.0 (run signoff-4).
+The clock trees are SLVT. Their power is 9.0 mW on the structured trees, against 7.9 mW for the builder's tree of release 1.0 (run signoff-4).
 The IR analysis is static, with ideal supplies on the M7 pin shapes. The macro figures rest on typical-only Liberty
 views, so the power and the IR drop are estimates.
 
 Hold repair
 ===========
 
-The hold-repair cells of run signoff-7 take 105.4 um² of the 11,174.1 um² of standard cells (0.94%), against a
-budget of 10%. The figures below are those of ``runs/hold_repair.txt``, which ``scripts/hold_repair.py`` writes
+The hold-repair cells of run signoff-9 take 100.3 um² of the 10,937.0 um² of standard cells (0.92%), against a
+budget of 10%. The 24 delay cells that the fix stage puts behind the scan chain heads (about 2.1 um²) are not
+counted, because ``scripts/hold_repair.py`` does not know their names; it lists them in a note. The figures below are those of ``runs/hold_repair.txt``, which ``scripts/hold_repair.py`` writes
 from the final database with the FF views and the ``func`` constraints. A cell counts for ``shift`` when it leads
 to a scan input, and for the clock domain of the register that it reaches.
 
-.. list-table:: Hold-repair area (run signoff-7)
+.. list-table:: Hold-repair area (run signoff-9)
    :header-rows: 1
 
    * - mode and domain
      - cells
      - area
    * - ``func``, CLK_CORE
-     - 209
-     - 14.6 um²
+     - 151
+     - 10.8 um²
    * - ``func``, CLK_NET
-     - 455
-     - 33.1 um²
+     - 491
+     - 35.7 um²
    * - ``func``, PCLK
-     - 3
-     - 0.2 um²
+     - 8
+     - 0.6 um²
    * - both modes, CLK_CORE
-     - 15
-     - 1.1 um²
+     - 9
+     - 0.7 um²
    * - ``shift``, CLK_CORE
-     - 557
-     - 40.3 um²
+     - 489
+     - 35.4 um²
    * - ``shift``, CLK_NET
-     - 220
-     - 15.8 um²
+     - 235
+     - 16.9 um²
    * - ``shift``, PCLK
-     - 3
-     - 0.2 um²
+     - 2
+     - 0.1 um²
 
 Timing budgets at the ports
 ===========================
@@ -359,7 +360,7 @@ all gated registers shift. Each scan flop inverts the shifted data, so a chain w
 The flop order is set after the clock tree is built, along the tree, so that most links stay within one leaf
 net, and the order of each chain is delivered with the netlist (``scan_chains_cts.json`` of the flow's build).
 
-.. list-table:: Scan chains (run signoff-7, the same as at placement in run place-5)
+.. list-table:: Scan chains (run signoff-9, the same as at placement in run place-5)
    :header-rows: 1
    :widths: 30 20 50
 
@@ -420,8 +421,8 @@ The timing models come from ``write_timing_model``, which ignores port delays, l
 hold values at the inputs are scalars, and its clock-to-output arcs are tables over the output load with no input
 slew dependence. It writes one clock-to-output arc for each output and edge, taken at the late analysis point, and
 has no option for the earliest, so an output's hold check against the model is not meaningful. The earliest
-clock-to-output of flat timing is 7.7 to 29.2 ps below the model's in ``func`` and 12.4 to 39.4 ps in ``shift``
-(the views of run signoff-7), which is the hold margin that the chip must allow at the block's outputs, or it must
+clock-to-output of flat timing is 7.7 to 29.1 ps below the model's in ``func`` and 11.4 to 38.8 ps in ``shift``
+(the views of run signoff-9), which is the hold margin that the chip must allow at the block's outputs, or it must
 time them flat. The model cannot hold the reset pins' exceptions. The models rest on the typical-only macro views,
 so their figures are estimates.
 
@@ -437,7 +438,7 @@ timing either, and a reason: held constant by the mode, unconnected, or behind a
 OpenROAD session for each corner, with the sign-off's settings (propagated clocks, on-chip variation, recovery and
 gating checks), and the worst setup and hold slack must match the sign-off run within 1 ps.
 
-.. list-table:: Read-back of the views of release 1.1's final database (run signoff-7), with this check
+.. list-table:: Read-back of the views of release 1.2's final database (run signoff-9), with this check
    :header-rows: 1
    :widths: 22 52 14 12
 
@@ -455,11 +456,11 @@ gating checks), and the worst setup and hold slack must match the sign-off run w
      - 5 s
    * - Liberty ``func`` SS, TT, FF, OpenSTA
      - 339 input and 331 output bits at each corner (52 without a path, each with its reason). Setup and hold at
-       inputs within 0.00 ps (tolerance 1 ps), latest clock-to-output within 1.30, 1.20 and 1.05 ps (tolerance 3 ps).
+       inputs within 0.00 ps (tolerance 1 ps), latest clock-to-output within 1.38, 1.22 and 1.09 ps (tolerance 3 ps).
      - pass
      - 345 to 349 s each
    * - Liberty ``shift`` SS, FF, OpenSTA
-     - 363 input and 355 output bits (4 without a path), inputs within 0.00 ps, outputs within 1.30 and 1.05 ps
+     - 363 input and 355 output bits (4 without a path), inputs within 0.00 ps, outputs within 1.38 and 1.09 ps
      - pass
      - 149 to 160 s each
    * - earliest clock-to-output
@@ -467,16 +468,16 @@ gating checks), and the worst setup and hold slack must match the sign-off run w
      - not compared
      - 
    * - netlist, SPEF, ``func`` SDC
-     - worst setup 27.91, 167.98, 225.63 ps and hold 15.61, 12.58, 5.21 ps at SS, TT, FF, the sign-off figures
+     - worst setup 15.04, 164.49, 228.16 ps and hold 20.22, 11.88, 4.84 ps at SS, TT, FF, the sign-off figures
      - pass
      - 100 to 111 s each
    * - netlist, SPEF, ``shift`` SDC
-     - worst setup 4,351.39, 4,387.62, 4,406.52 ps and hold 20.76, 12.58, 5.21 ps, the sign-off figures
+     - worst setup 4,359.04, 4,395.74, 4,414.10 ps and hold 20.22, 11.88, 4.84 ps, the sign-off figures
      - pass
      - 106 to 112 s each
 
-The whole check took 577 s on a quiet machine on the views of run signoff-4, and 1,016 s on those of run
-signoff-7 beside another sign-off run, and ends with "PASS, 5 not compared" (the earliest clock-to-output of
+The whole check took 577 s on a quiet machine on the views of run signoff-4, 1,016 s on those of run
+signoff-7 beside another sign-off run and 985 s on those of run signoff-9 beside the release run, and ends with "PASS, 5 not compared" (the earliest clock-to-output of
 each model). It was seen to fail on each of these copies: a views folder without its GDS, a LEF without the pin
 ``store_data[5]``, a sign-off report with the ``func`` hold at FF moved by 4 ps, a ``func`` TT model with the hold of
 ``store_data[37]`` raised by 2 ps, a ``shift`` FF model with the setup of ``scan_in[5]`` raised by 2 ps, a ``shift``
@@ -522,20 +523,25 @@ Known limits
   ``scan_in[0]`` among them), so the worst ``shift`` hold on the route-2 views reads +24.7 ps at SS instead of
   -21.3 ps. The sign-off command and the read-back check time the block with copies of the sequential views that
   drop the condition, and a chip-level timing run must do the same.
-* The final database of run signoff-7 holds 60,790 placed cells (11,174.1 um²), taps excluded, against the
+* The final database of run signoff-9 holds 59,549 placed cells (10,937.0 um²), taps excluded, against the
   estimate of about 50,000, at the smallest coalescer size of 16 entries. The trees, the repairs and the hold cells
   make the difference.
-* Hold at FF has +5.2 ps of slack in ``func`` and +5.2 ps in ``shift`` (run signoff-7), about the 4 to 6 ps
+* Hold at FF has +4.8 ps of slack in ``func`` and +4.8 ps in ``shift`` (run signoff-9), about the 4 to 6 ps
   by which hold inside a block can read worse when a chip times it flat at its top. A chip-level run should time the
   block flat, or allow for that margin.
-* The latest CLK_CORE register is clocked 334.6, 259.0 and 227.0 ps after the pin at SS, TT and FF, and the latest CLK_NET and
-  PCLK registers 261.4 ps and 275.3 ps at SS (run signoff-7). A chip-level tree must allow for these
+* The latest CLK_CORE register is clocked 318.9, 249.5 and 217.1 ps after the pin at SS, TT and FF, and the latest CLK_NET and
+  PCLK registers 249.5 ps and 271.1 ps at SS (run signoff-9). A chip-level tree must allow for these
   latencies; release 1.0 (run signoff-4) had 408.6 ps at SS on CLK_CORE.
-* The cells, taps and macros fill 50.62% of the outline that was drawn for 52% (the project's utilization check
+* The cells, taps and macros fill 50.07% of the outline that was drawn for 52% (the project's utilization check
   fails). The structured trees need about 550 um² less than the builder's tree of release 1.0, for which the outline
   was drawn; a smaller outline at the same 5:1 aspect, about 4% smaller in area, was not made, and the pin sides
   and macro rows would stay as they are.
 
-The block passes the full sign-off run (SIGNOFF PASS in run signoff-7, release 1.1, and in its release run release-1.1). Utilization is the
-project's own target, which the sign-off command does not measure; it stands in the list of pending items with its
-figure.
+* The clock of the slot macro ``u_transmit.u_slot_buffer.g_word[4].u_ram_high`` is 38.8 ps ahead of the CLK_CORE
+  register mean at FF, 0.2 ps below its SRAM clock offset window (run signoff-9, the project's clock tree report
+  fails on it). The trim can only delay a macro's clock, so a macro that is too late is left to the SRAM clock
+  stage. The sign-off timing of its paths passes.
+
+The block passes the full sign-off run (SIGNOFF PASS in run signoff-9, release 1.2, and in its release run release-1.2). Utilization and
+the SRAM clock offset are the project's own targets, which the sign-off command does not measure; they stand in the
+list of pending items with their figures.

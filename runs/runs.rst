@@ -280,6 +280,26 @@ them, so a dash means that stage was not reached.
      - 0 at global route
      - 0 router violations, 0 DRC violations
      - 10,934.9 um2
+   * - signoff-9
+     - release 1.2: the fix stage on the trim database of signoff-8 (slew buffers on two nets, 24 scan chain heads
+       delayed), routed again, sign-off on the final database: SIGNOFF PASS (recorded); clock tree report FAIL (one
+       slot macro 0.2 ps below its FF window), utilization 50.07% (FAIL)
+     - +15.0 ps (sign-off, final)
+     - 0.0 ns
+     - not recorded
+     - +4.8 ps (both modes, FF, sign-off)
+     - \-
+     - 0 router violations, 0 DRC violations
+     - 10,937.0 um2
+   * - release-1.2
+     - ``signoff run --release`` beside signoff-9: SIGNOFF PASS, 29 checks
+     - as signoff-9
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
    * - tree-study-1
      - tree stages alone on the placement of commit 8a361dc, five variants of where the credit and slot SRAMs join the
        tree (none taken): credit banks on the tap nets reach their targets; every slot variant tried missed at FF
@@ -293,4 +313,4 @@ them, so a dash means that stage was not reached.
 
 Each run named here has a record of its own in this folder, and run calibration-1 records the wire estimates
 against the extraction of route-2. function-1 and function-2 record the function checks
-of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the final database of release 1.1 (signoff-7) and the CLK_CORE trees of route-3, of the ECO databases of signoff-5 and signoff-6 and of the final database of signoff-7.
+of the place-3 and place-4 RTL. The pictures in this folder are the placed layout of place-4, the routed layout of the final database of release 1.2 (signoff-9) and the CLK_CORE trees of route-3, of the ECO databases of signoff-5 and signoff-6 and of the final databases of signoff-7 and signoff-9.

@@ -181,4 +181,5 @@ What was not run
 ----------------
 
 The release run, the read-back of the views (``make views-check``) and the figures of ``make run-figures`` were not
-run on this database, because its sign-off run failed. The database of this run is not a release.
+run on this database, because its sign-off run failed. The database of this run is not a release: the fix stage
+of run signoff-9 took its trim database on to release 1.2.

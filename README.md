@@ -10,24 +10,17 @@ level in ASAP7 with 23 SRAM macros, CLK_CORE at 800 MHz, CLK_NET at 1 GHz, PCLK 
 
 ![Routed layout](runs/route_layout.png)
 
-Release 1.1 is commit a2caea2: the RTL of release 1.0 with the seven changes after freeze listed below, and the
-flow's own clock trees. It is signed off with the sign-off configuration of commit f3f4342, which differs from
-a2caea2 in one crossing entry (the name of the busy flag's register after synthesis) and in documents. In a clean
-clone, `make signoff THREADS=12` ran the trim, the final database and the hand-off views at a2caea2, and the
-recorded sign-off run, the read-back of the views, `make formal` and the project's own checks at f3f4342 (run
-signoff-7); the
-stages before the trim came from the same build, made by earlier commits from inputs equal in content (every stage
-stamp matched), as the run record gives. `signoff run signoff/rosario_ami.toml --release` ran beside it (run
-release-1.1). Both give **SIGNOFF PASS** for rosario_ami. The project's own checks pass on the final database (clock tree
-report, Vt mix, hold-repair area, scan shift and four-state reset simulations, the read-back of the views and
-`make formal`) except utilization, 50.62% against 52 +- 1%, which stands in signoff/pending.
-
-The eighth change after freeze (below) was laid out in a new run of the whole flow, run signoff-8, from a clean
-clone of commit f778af3 whose trim decision was taken at 7b7dfa3. Its sign-off run gives **SIGNOFF FAIL** on two
-checks, which stand in signoff/pending: the slew of the 31 loads of one net of the network reset's fanout (367.2 ps
-at FF against 320 ps) and the hold of the path from `scan_in[1]` to the head of its chain in `shift` at FF
-(-2.4 ps). Every other check of that run passes. The RTL of main is therefore not signed off. Release 1.1 is the
-last signed-off release, and the table of targets below gives its figures.
+Release 1.2 is commit ce18f40: the RTL of release 1.1 with the eighth change after freeze listed below, and a fix
+stage after the trim. The block was laid out again in a new run of the whole flow from a clean clone (run
+signoff-8, RTL of f778af3, 12 threads), whose sign-off run failed on the slew of one net and the hold of one scan
+input path, two misses that the flow's stages could not see. The fix stage then ran on that run's trim database in
+a copy of its build folder, followed by the final database, the GDS, the views, the sign-off run (recorded) and the
+project's own checks (run signoff-9), and `signoff run signoff/rosario_ami.toml --release` beside
+it (run release-1.2). Both give **SIGNOFF PASS** for rosario_ami. The project's own checks pass on the final database (Vt mix,
+hold-repair area, scan shift and four-state reset simulations, the read-back of the views, and `make formal`, which
+ran on the same RTL beside the sign-off run of signoff-8) except
+two, which stand in signoff/pending: utilization, 50.07% against 52 +- 1%, and the clock tree report, whose clock of
+one slot macro is 0.2 ps below its SRAM clock offset window at FF.
 
 The flow builds the clock trees by the structure that the specification plans (sections Tree plan and Delay and
 skew budget): a binary CLK_CORE trunk to eight taps, branch, group, gate and leaf levels, clock gates copied for
@@ -59,29 +52,29 @@ flow and not an ECO on an earlier database, so no ECO script or metal patch belo
 
 ## Targets and results
 
-Figures of release 1.1 (run signoff-7, its final database and its sign-off run) unless the row says otherwise.
+Figures of release 1.2 (run signoff-9, its final database and its sign-off run) unless the row says otherwise.
 
 | target | limit | measured | run |
 |---|---|---|---|
 | store, launch and flit rate (FIGURE inject, launches, receive flits per cycle) | 0.995 each | 1.0, 1.0, 1.0 (sign-off bench, workload of 9,740 cycles); receive on one VC alone 1.0 on each VC | sign-off bench; bench `test=receive` step 14, `make ci` at commit 1260eaa |
 | launch to flit port latency | 16.25 ns | 11.675 ns worst over 12 clock phases | bench `test=link`, run `function-2` |
-| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 12 runs pass, 99.8% and 99.6%, 100% and 95% (one control survivor, mutant 102, proved equivalent at the ports by `make formal`, which passes) | run `signoff-7` (sign-off and `make formal`) |
-| gate-level simulation of the bench, synthesized and final netlists | pass | pass, 12 runs on each netlist from four start states | run `signoff-7` |
-| equivalence of RTL and netlists | pass | pass: the final netlist proved equal to the synthesized one (331 outputs, 14,633 registers); against the RTL, 10 of 47,610 compare points (bits of the APB request hold, which has no reset) rest on 64 random runs of 20,000 cycles | run `signoff-7` |
-| setup, both modes, SS, TT, FF, routed | 0 ps | `func` +27.9, +168.0, +225.6 ps; `shift` +4,351.4, +4,387.6, +4,406.5 ps | run `signoff-7` |
-| hold, both modes, SS, TT, FF, routed | 0 ps | `func` +15.6, +12.6, +5.2 ps; `shift` +20.8, +12.6, +5.2 ps | run `signoff-7` |
-| slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner | run `signoff-7` |
-| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 60.0, 40.7, 39.0 ps; CLK_NET 59.5, 42.9, 33.6 ps at SS, TT, FF | run `signoff-7`, `scripts/clock_tree_report.py` |
-| insertion delay | 350 ps | CLK_CORE 334.6, 259.0, 227.0 ps at SS, TT, FF; CLK_NET 261.4 ps and PCLK 275.3 ps at SS | run `signoff-7`, `scripts/clock_tree_report.py` |
-| port skew and clock slew | sign-off limits | pass; port skew at SS 22.0 ps on CLK_CORE and CLK_NET (limits 62.5 and 50 ps), 43.3 ps on PCLK; clock slew 42.2 ps worst at TT | run `signoff-7` |
-| SRAM clock offset | windows by macro group, specification section SRAM clock offset | every macro inside at SS and FF; credit banks 16.4 to 20.1 ps at SS and 10.0 to 17.4 ps at FF, least room 9.8 ps (slots at FF) | run `signoff-7`, `scripts/clock_tree_report.py` |
-| hold-repair area | 10% of standard-cell area | 0.94% (105.4 um2; func 49.1, shift 57.4 um2) | run `signoff-7`, `scripts/hold_repair.py` |
-| SLVT share | 25% of cells | 6.73% (4,091 cells) | run `signoff-7`, `scripts/vt_mix.py` |
-| utilization on the routed database | 52% at 5:1 | 50.62% (open), die 469.8 x 93.96 um (44,142 um2), 60,790 placed cells | run `signoff-7`, `scripts/utilization.py` |
-| scan shift through every chain, four-state reset | no mismatch, no unknown output | pass (24 chains, 0 mismatches), pass (no output unknown in 1,000 ns after the resets' release) | run `signoff-7`, `scripts/scan_shift_sim.py`, `scripts/reset_sim.py` |
-| power, static IR drop | 3% per rail | 161.4 mW at TT on the workload (clock 10.3 mW); 1.19% on VDD, 1.21% on VSS | run `signoff-7` |
-| DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `signoff-7` |
-| hand-off views read back | every view | pass (LEF, GDS, Liberty in `func` at SS, TT, FF and `shift` at SS, FF on every port bit within 1.30 ps of flat timing, the earliest clock-to-output not compared; netlist with SPEF and SDC equal to sign-off) | run `signoff-7` (`make views-check`) |
+| testbench, coverage, mutants | pass, 90% lines and branches, 85% and 70% mutants | 12 runs pass, 99.8% and 99.6%, 100% and 95% (one control survivor, mutant 102, proved equivalent at the ports by `make formal`, which passes) | run `signoff-9` (sign-off), run `signoff-8` (`make formal`) |
+| gate-level simulation of the bench, synthesized and final netlists | pass | pass, 12 runs on each netlist from four start states | run `signoff-9` |
+| equivalence of RTL and netlists | pass | pass: the final netlist proved equal to the synthesized one (331 outputs, 14,632 registers); against the RTL, 10 of 47,607 compare points (bits of the APB request hold, which has no reset) rest on 20,000 random cycles | run `signoff-9` |
+| setup, both modes, SS, TT, FF, routed | 0 ps | `func` +15.0, +164.5, +228.2 ps; `shift` +4,359.0, +4,395.7, +4,414.1 ps | run `signoff-9` |
+| hold, both modes, SS, TT, FF, routed | 0 ps | `func` +20.2, +11.9, +4.8 ps; `shift` +20.2, +11.9, +4.8 ps | run `signoff-9` |
+| slew, capacitance, port buffers | Liberty and SDC limits | pass at every corner (worst slew 269.5 ps at SS against 320 ps) | run `signoff-9` |
+| register skew, CLK_CORE and CLK_NET | 80 ps | CLK_CORE 52.3, 38.8, 35.8 ps; CLK_NET 45.6, 32.3, 28.8 ps at SS, TT, FF | run `signoff-9`, `scripts/clock_tree_report.py` |
+| insertion delay | 350 ps | CLK_CORE 318.9, 249.5, 217.1 ps at SS, TT, FF; CLK_NET 249.5 ps and PCLK 271.1 ps at SS | run `signoff-9`, `scripts/clock_tree_report.py` |
+| port skew and clock slew | sign-off limits | pass; port skew at SS 15.1 ps on CLK_CORE and 15.0 ps on CLK_NET (limits 62.5 and 50 ps), 42.2 ps on PCLK; clock slew 42.9 ps worst | run `signoff-9` |
+| SRAM clock offset | windows by macro group, specification section SRAM clock offset | FAIL (open): one slot macro (`g_word[4].u_ram_high`) 38.8 ps ahead at FF, 0.2 ps below its window of 39 to 104 ps; every other macro inside at SS and FF, credit banks 16.4 to 19.6 ps at SS and 11.0 to 19.4 ps at FF | run `signoff-9`, `scripts/clock_tree_report.py` |
+| hold-repair area | 10% of standard-cell area | 0.92% (100.3 um2; func 47.8, shift 53.1 um2) | run `signoff-9`, `scripts/hold_repair.py` |
+| SLVT share | 25% of cells | 5.43% (3,235 cells) | run `signoff-9`, `scripts/vt_mix.py` |
+| utilization on the routed database | 52% at 5:1 | 50.07% (open), die 469.8 x 93.96 um (44,142 um2), 59,549 placed cells | run `signoff-9`, `scripts/utilization.py` |
+| scan shift through every chain, four-state reset | no mismatch, no unknown output | pass (24 chains, 0 mismatches), pass (no output unknown in 1,000 ns after the resets' release) | run `signoff-9`, `scripts/scan_shift_sim.py`, `scripts/reset_sim.py` |
+| power, static IR drop | 3% per rail | 160.1 mW at TT on the workload (clock 9.0 mW); 1.19% on VDD, 1.21% on VSS | run `signoff-9` |
+| DRC, LVS | clean | DRC pass on the 94 of 470 windows that the deck read; LVS pass, with connectivity traced from the GDS (the kit has no LVS deck) | run `signoff-9` |
+| hand-off views read back | every view | pass (LEF, GDS, Liberty in `func` at SS, TT, FF and `shift` at SS, FF on every port bit within 1.38 ps of flat timing, the earliest clock-to-output not compared; netlist with SPEF and SDC equal to sign-off) | run `signoff-9` (`make views-check`) |
 
 ## Using the repository
 
