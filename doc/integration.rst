@@ -264,7 +264,7 @@ Hold repair
 ===========
 
 The hold-repair cells of run signoff-9 take 100.3 um² of the 10,937.0 um² of standard cells (0.92%), against a
-budget of 10%. The 24 delay cells that the fix stage puts behind the scan chain heads (about 2.1 um²) are not
+budget of 10%. The 24 delay cells that the fix stage puts behind the scan chain heads (1.4 um²) are not
 counted, because ``scripts/hold_repair.py`` does not know their names; it lists them in a note. The figures below are those of ``runs/hold_repair.txt``, which ``scripts/hold_repair.py`` writes
 from the final database with the FF views and the ``func`` constraints. A cell counts for ``shift`` when it leads
 to a scan input, and for the clock domain of the register that it reaches.

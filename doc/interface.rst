@@ -596,7 +596,7 @@ takes place. The effect of every reset on traffic is given in the specification,
      - as in normal operation
    * - ``load_data_valid``, ``load_data_empty``, ``load_data_head``, ``load_data_tail``, ``load_data``
      - as in normal operation up to the first CLK_CORE edge after the assertion, then 0, and a load whose
-       response was due later gets none
+       response was due later gets none; after power-up unknown up to the second CLK_CORE edge
      - as in normal operation
      - as in normal operation
    * - ``flit_out_valid``
@@ -613,7 +613,8 @@ takes place. The effect of every reset on traffic is given in the specification,
      - 0
      - as in normal operation
    * - ``credit_out_valid``
-     - as in normal operation up to the first CLK_NET edge after the assertion, then 0
+     - as in normal operation up to the first CLK_NET edge after the assertion, then 0; after power-up unknown up
+       to the second CLK_NET edge
      - as in normal operation up to the first CLK_NET edge after the assertion, then 0
      - as in normal operation
    * - ``pready``, ``pslverr``, ``prdata``

@@ -18,8 +18,7 @@ and ended:
 Its 29 checks are the 28 of the full run and the record check, which compared the 19 recorded figures with the
 measured ones (every one equal). No check was left out, and nothing under the sign-off's keys stood open.
 
-The release is signed off by the sign-off command. One of the project's own checks fails at release 1.0: the clock
-tree report (CLK_CORE register skew 120.7, 104.1 and 96.1 ps at SS, TT and FF against 80 ps, insertion delay
-408.6 ps at SS against 350 ps, and SRAM clock offsets at SS outside their windows for the four credit banks and
-slot word 4). It stands in signoff/pending as the project's own row, with the three attempts of run signoff-4's
-record. The integration notes list it under Known limits.
+One of the project's own checks fails at release 1.0: the clock tree report (CLK_CORE register skew 120.7, 104.1 and
+96.1 ps at SS, TT and FF against 80 ps, insertion delay 408.6 ps at SS against 350 ps, and SRAM clock offsets at SS
+outside their windows for the four credit banks and slot word 4). It stands in signoff/pending as the project's own
+row, with the three attempts of run signoff-4's record. The integration notes list it under Known limits.

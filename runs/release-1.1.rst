@@ -21,7 +21,6 @@ Its 29 checks are the 28 of the recorded run and the record check, which compare
 measured ones (21 items, all within 2%). No check was left out (it ran from 00:58 to 01:46 UTC at 6 threads, beside
 the read-back of the views and ``make formal``), and nothing under the sign-off's keys stood open.
 
-The release is signed off by the sign-off command. One of the project's own checks fails at release 1.1:
-utilization, 50.62% of the core against 52 +- 1%. It stands in signoff/pending as the project's own row, and the
-integration notes list it under Known limits. The clock tree report, which failed at release 1.0, passes on the
-final database of release 1.1.
+One of the project's own checks fails at release 1.1: utilization, 50.62% of the core against 52 +- 1%. It stands in
+signoff/pending as the project's own row, and the integration notes list it under Known limits. The clock tree
+report, which failed at release 1.0, passes on the final database of release 1.1.

@@ -16,6 +16,6 @@ runs/signoff.csv that the recorded run had written at 09:14. It ended at 09:30:
    PASS  record       21 of 21 items passed, 0 s
    SIGNOFF PASS rosario_ami: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
 
-No check was left out, and nothing under the sign-off's keys stood open. The release is signed off by the sign-off
-command. Two of the project's own checks fail at release 1.2 and stand in signoff/pending: utilization, 50.07% of
-the core against 52 +- 1%, and the clock tree report, on one slot macro 0.2 ps below its offset window at FF.
+No check was left out, and nothing under the sign-off's keys stood open. Two of the project's own checks fail at
+release 1.2 and stand in signoff/pending: utilization, 50.07% of the core against 52 +- 1%, and the clock tree
+report, on one slot macro 0.2 ps below its offset window at FF.

@@ -22,6 +22,10 @@ ran on the same RTL beside the sign-off run of signoff-8) except
 two, which stand in signoff/pending: utilization, 50.07% against 52 +- 1%, and the clock tree report, whose clock of
 one slot macro is 0.2 ps below its SRAM clock offset window at FF.
 
+**Release 1.2 is not signed off**: two of the project's own checks fail (utilization and the clock tree report), and
+no single run of `make signoff` from a clean checkout made it, since the fix stage and the stages after it ran on a
+copy of run signoff-8's build folder.
+
 The flow builds the clock trees by the structure that the specification plans (sections Tree plan and Delay and
 skew budget): a binary CLK_CORE trunk to eight taps, branch, group, gate and leaf levels, clock gates copied for
 each part of their registers, PCLK and CLK_NET built the same way, and the SRAMs on branch buffers of their own.
@@ -68,7 +72,7 @@ Figures of release 1.2 (run signoff-9, its final database and its sign-off run) 
 | insertion delay | 350 ps | CLK_CORE 318.9, 249.5, 217.1 ps at SS, TT, FF; CLK_NET 249.5 ps and PCLK 271.1 ps at SS | run `signoff-9`, `scripts/clock_tree_report.py` |
 | port skew and clock slew | sign-off limits | pass; port skew at SS 15.1 ps on CLK_CORE and 15.0 ps on CLK_NET (limits 62.5 and 50 ps), 42.2 ps on PCLK; clock slew 42.9 ps worst | run `signoff-9` |
 | SRAM clock offset | windows by macro group, specification section SRAM clock offset | FAIL (open): one slot macro (`g_word[4].u_ram_high`) 38.8 ps ahead at FF, 0.2 ps below its window of 39 to 104 ps; every other macro inside at SS and FF, credit banks 16.4 to 19.6 ps at SS and 11.0 to 19.4 ps at FF | run `signoff-9`, `scripts/clock_tree_report.py` |
-| hold-repair area | 10% of standard-cell area | 0.92% (100.3 um2; func 47.8, shift 53.1 um2) | run `signoff-9`, `scripts/hold_repair.py` |
+| hold-repair area | 10% of standard-cell area | 0.92% (100.3 um2; func 47.8, shift 53.1 um2), leaving out the 24 delay cells that the fix stage puts behind the scan chain heads (1.4 um2, on the scan input paths), which `scripts/hold_repair.py` does not count | run `signoff-9`, `scripts/hold_repair.py` |
 | SLVT share | 25% of cells | 5.43% (3,235 cells) | run `signoff-9`, `scripts/vt_mix.py` |
 | utilization on the routed database | 52% at 5:1 | 50.07% (open), die 469.8 x 93.96 um (44,142 um2), 59,549 placed cells | run `signoff-9`, `scripts/utilization.py` |
 | scan shift through every chain, four-state reset | no mismatch, no unknown output | pass (24 chains, 0 mismatches), pass (no output unknown in 1,000 ns after the resets' release) | run `signoff-9`, `scripts/scan_shift_sim.py`, `scripts/reset_sim.py` |
